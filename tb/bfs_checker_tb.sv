@@ -472,6 +472,28 @@ module bfs_checker_tb;
     frontier_neighbor[offset] = has_frontier_id(ids);
   endfunction
 
+  // About 2,000 neighbors in rows 0 to 239 of one bank, none in the frontier. With
+  // a parent asked for, one frontier source in a later row of the bank ends the list.
+  function automatic void make_one_bank_list(int offset, int bank, bit with_parent);
+    id_queue_t ids;
+    ids = {};
+    for (int row = 0; row < 240; row++)
+      for (int b = 0; b < 64; b++) begin
+        int unsigned id;
+        id = 32'((row << 10) | (bank << 6) | b);
+        if (!frontier_bit(id) && random_chance(RNG_GRAPH, 13))
+          ids.push_back(id);
+      end
+    if (with_parent) begin
+      int unsigned parent;
+      parent = 32'((random_range(RNG_GRAPH, 240, 255) << 10) | (bank << 6) | random_range(RNG_GRAPH, 0, 63));
+      frontier[parent >> 6][parent & 63] = 1'b1;
+      ids.push_back(parent);
+    end
+    neighbors[offset] = ids;
+    list_made[offset] = 1'b1;
+  endfunction
+
   function automatic void router_list(int offset, int lane, int slot, int pass);
     byte_queue_t stream;
     longint unsigned deltas[$];
@@ -1509,6 +1531,16 @@ module bfs_checker_tb;
       make_random_list(offset, random_range(RNG_GRAPH, 1500, 3000));
       if (k < 3)
         remove_frontier_ids(offset);
+    end
+
+    // Lists held to one frontier bank are probed at most one neighbor per cycle, so
+    // the stream fills the lane's buffer however fast the lane decodes
+    for (int k = 0; k < 2; k++) begin
+      int offset;
+      do
+        offset = random_range(RNG_GRAPH, 0, RANGE_SIZE - 1);
+      while (visited_target[offset >> 6][offset & 63] || neighbors[offset].size() > 1000);
+      make_one_bank_list(offset, random_range(RNG_GRAPH, 0, 15), k == 1);
     end
     set_range_base();
     load_bitmap();
