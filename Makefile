@@ -18,9 +18,11 @@ endif
 export RTL_FILES
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+SIGNOFF_CONFIG := signoff/bfs_checker.toml
+SIGNOFF_OUT := build/signoff
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts groute droute eco finish gds ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -46,6 +48,21 @@ $(STAMPS)/scan.hash: $(BUILD_DIR)/3_pdn.odb FORCE
 
 $(STAMPS)/place.hash: $(BUILD_DIR)/4_scan.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/4_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/5_place.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(STAMPS)/groute.hash: $(BUILD_DIR)/6_1_cts.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_1_cts.odb flow/groute.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(STAMPS)/droute.hash: $(BUILD_DIR)/6_2_groute.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_2_groute.odb flow/droute.tcl $(FLOW_COMMON))
+
+$(STAMPS)/eco.hash: $(BUILD_DIR)/6_3_route.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_3_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(STAMPS)/finish.hash: $(BUILD_DIR)/6_4_eco.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_4_eco.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 # STAGES
 synth: $(BUILD_DIR)/1_synth.v
@@ -73,6 +90,60 @@ $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || (tail -20 $(LOGS)/5_place.log; exit 1)
 	@grep -E "^scan:|^worst slack|^tns" $(LOGS)/5_place.log
 	$(PYTHON) scripts/check_floorplan.py $@ --legal
+
+cts: $(BUILD_DIR)/6_1_cts.odb
+$(BUILD_DIR)/6_1_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/6_1_cts.log 2>&1 || (tail -20 $(LOGS)/6_1_cts.log; exit 1)
+	@grep -E "^cts: [0-9]+ leaf|^worst slack|^tns" $(LOGS)/6_1_cts.log
+
+groute: $(BUILD_DIR)/6_2_groute.odb
+$(BUILD_DIR)/6_2_groute.odb: $(STAMPS)/groute.hash
+	$(OPENROAD) flow/groute.tcl > $(LOGS)/6_2_groute.log 2>&1 || (tail -20 $(LOGS)/6_2_groute.log; exit 1)
+	@grep -E "^worst slack|^tns|overflow" $(LOGS)/6_2_groute.log | tail -8
+
+droute: $(BUILD_DIR)/6_3_route.odb
+$(BUILD_DIR)/6_3_route.odb: $(STAMPS)/droute.hash
+	$(OPENROAD) flow/droute.tcl > $(LOGS)/6_3_route.log 2>&1 || (tail -20 $(LOGS)/6_3_route.log; exit 1)
+	@grep -E "Total number of violations|DRT-0198" $(LOGS)/6_3_route.log | tail -2
+
+eco: $(BUILD_DIR)/6_4_eco.odb
+$(BUILD_DIR)/6_4_eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/6_4_eco.log 2>&1 || (tail -20 $(LOGS)/6_4_eco.log; exit 1)
+	@grep -E "^eco:|^worst slack|Total number of violations" $(LOGS)/6_4_eco.log
+
+finish: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.hash
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/6_final.log
+
+# GDS
+# Cells stay instances of the kit's libraries. The fakeram and fakeregfile abstracts have no layout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(BUILD_DIR))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bfs_checker -rd in_def=$(BUILD_DIR)/6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.partial \
+		-rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@! grep -i "warn" $(LOGS)/6_gds.log | grep -iv "GDS_ALLOW_EMPTY\|fake" | head -5 | grep .
+	@mv $@.partial $@
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks of what it does not measure
+.PHONY: signoff own-checks
+signoff: $(BUILD_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) own-checks
+
+own-checks: $(BUILD_DIR)/6_final.odb
+	scripts/own_checks.sh
 
 # CI
 # Through global placement and scan stitching, failing on an unconstrained endpoint, an SDC pattern
@@ -104,8 +175,6 @@ check-floorplan-bad: $(BUILD_DIR)/2_floorplan.odb
 # The checks that every landing runs: the bench and its mutants on the RTL, the flow through global
 # placement with the floorplan check, the early sign-off of constraints and taps on that database,
 # and the self-tests of the project's own scripts and model.
-SIGNOFF_CONFIG := signoff/bfs_checker.toml
-SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-signoff ci-early ci-selftest model
 ci: ci-signoff ci-flow ci-early ci-selftest

@@ -87,3 +87,19 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set place_density 0.62
 # One timing reweight, late in the spread, halves the run time of the first placement
 set timing_reweight_overflow {30}
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_fanout 32
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set hold_margin_ps 10
+set hold_buffer_percent 20
+
+# ROUTING
+# A quarter of each layer's tracks is held back, as the platform does
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

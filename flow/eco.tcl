@@ -1,0 +1,65 @@
+source flow/settings.tcl
+source flow/load.tcl
+read_checkpoint 6_3_route
+set_thread_count $threads
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# Pins of every signal net, to find the nets that a repair touches
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# TIMING ON THE ROUTED WIRES
+remove_fillers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+set before [net_pins]
+global_route -start_incremental
+repair_timing -setup -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+set after [net_pins]
+
+# The router keeps old wires on a net whose pins moved, so those wires go
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+puts "eco: $changed nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_checkpoint 6_4_eco

@@ -1,0 +1,31 @@
+source flow/settings.tcl
+source flow/load.tcl
+read_checkpoint 6_4_eco
+set_thread_count $threads
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+set report_dir $build_dir/reports
+
+# OUTPUTS
+write_checkpoint 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach {corner path_delay} {ss max ff min} {
+    report_checks -scenes $corner -path_delay $path_delay -group_path_count 5 \
+        -fields {slew capacitance fanout} -digits 1 > $report_dir/final_${corner}_${path_delay}.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_clock_skew -digits 1 > $report_dir/final_skew.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build_dir/6_final.png
