@@ -145,6 +145,18 @@ signoff: $(BUILD_DIR)/6_final.gds
 own-checks: $(BUILD_DIR)/6_final.odb
 	scripts/own_checks.sh
 
+# SCAN AND RESET SIMULATIONS
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+.PHONY: scan-sim four-state-sim four-state-sim-netlist
+scan-sim: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py $< --work build/scan_shift
+
+four-state-sim:
+	scripts/four_state_sim.sh --work build/four_state
+
+four-state-sim-netlist: $(SCAN_NETLIST)
+	scripts/four_state_sim.sh --netlist $< --work build/four_state_netlist
+
 # CI
 # Through global placement and scan stitching, failing on an unconstrained endpoint, an SDC pattern
 # that matches nothing, an illegal macro or an unconnected supply

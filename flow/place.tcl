@@ -185,16 +185,23 @@ foreach chain $chains {
         puts $fh "$chain_index [$inst getName]"
     }
 
-    # The scan output keeps its port buffer, whose input moves from the tie cell to the chain
+    # The scan output keeps its port buffer, whose input moves from the tie cell to the chain. An
+    # AND gate with scan_en holds the port low outside shift, since most chains end on flops that
+    # no reset reaches.
     set out_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
             set port_buffer [$iterm getInst]
         }
     }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain_index"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    $gate setLocation {*}[$port_buffer getLocation]
+    $gate setPlacementStatus PLACED
     set buffer_input [$port_buffer findITerm A]
     $buffer_input disconnect
-    $buffer_input connect $previous_net
+    $buffer_input connect [output_net $gate Y]
     puts "scan: chain $chain_index has [llength $chain] flops"
     incr chain_index
 }

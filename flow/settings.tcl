@@ -82,6 +82,7 @@ set scan_chains 12
 set scan_band 10.8
 set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_latch DLLx1_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62

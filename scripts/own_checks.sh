@@ -53,6 +53,11 @@ done
 check hold_buffer_area slvt_share -- openroad -python -no_init -no_splash -exit scripts/cell_mix.py "$build/6_final.odb"
 grep -E "^FIGURE" "$work/hold_buffer_area.log"
 
+# SCAN SHIFT AND FOUR-STATE RESET
+check scan_shift_sim -- python3 scripts/scan_shift_sim.py "$build/6_final.v" --work "$work/scan_shift"
+check four_state_sim -- scripts/four_state_sim.sh --work "$work/four_state"
+check four_state_netlist -- scripts/four_state_sim.sh --netlist "$build/6_final.v" --work "$work/four_state_netlist"
+
 if [ $failures -ne 0 ]; then
     echo "own checks: $failures failed"
     exit 1

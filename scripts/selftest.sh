@@ -78,6 +78,29 @@ expect_pass cell_mix_good "cell_mix: PASS" \
 expect_fail cell_mix_bad "cell_mix: FAIL: hold buffers, SLVT" \
     openroad -python -no_init -no_splash -exit scripts/cell_mix.py --util-max 52 "$work/mix_bad.odb"
 
+# SCAN SHIFT SIMULATION
+expect_pass scan_shift_good "scan_shift_sim: PASS (3 chains, 11 flops)" \
+    python3 scripts/scan_shift_sim.py --chains 3 --work "$work/scan_good" tests/cases/scan_small.v
+expect_fail scan_shift_count "expected 12 each" \
+    python3 scripts/scan_shift_sim.py --work "$work/scan_count" tests/cases/scan_small.v
+for fault in swap cut enable gate; do
+    python3 tests/cases/scan_fault.py --fault $fault tests/cases/scan_small.v "$work/scan_$fault.v" >/dev/null || exit 1
+done
+expect_fail scan_shift_swap "chain 0 ends at scan_out" \
+    python3 scripts/scan_shift_sim.py --chains 3 --work "$work/scan_swap" "$work/scan_swap.v"
+expect_fail scan_shift_cut "scan flops on no chain: 1" \
+    python3 scripts/scan_shift_sim.py --chains 3 --work "$work/scan_cut" "$work/scan_cut.v"
+expect_fail scan_shift_enable "FAIL: chain 1 shifted wrong data" \
+    python3 scripts/scan_shift_sim.py --chains 3 --work "$work/scan_enable" "$work/scan_enable.v"
+expect_fail scan_shift_gate "FAIL: chain 1 shifted wrong data" \
+    python3 scripts/scan_shift_sim.py --chains 3 --work "$work/scan_gate" "$work/scan_gate.v"
+
+# FOUR-STATE RESET SIMULATION
+expect_pass four_state_good "four_state_sim: PASS" scripts/four_state_sim.sh --work "$work/four_state_good"
+tests/cases/four_state_fault.sh "$work/rtl_no_reset" >/dev/null || exit 1
+expect_fail four_state_no_reset "FAIL: res_valid unknown at cycle" \
+    scripts/four_state_sim.sh --rtl "$work/rtl_no_reset" --work "$work/four_state_no_reset"
+
 if [ $failures -ne 0 ]; then
     echo "selftest: $failures case(s) ended wrongly"
     exit 1
