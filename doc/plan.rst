@@ -211,9 +211,20 @@ The grant loop runs from the port through the arbiter and back over the same
 120 um into the port's hold-or-load mux, about 580 ps. RVT flops would add
 25 ps to each. The decoder's byte-offset loop and its running-ID add are the
 next paths to watch, so the decoder keeps only the offset update and one adder
-inside single-cycle loops. It builds a table of group lengths at every byte
-of its two held rows from flops, so the offset loop is one select and one
-add, and it forms the deltas and their prefix sums in two further stages.
+inside single-cycle loops. For every byte of its two held rows it works out,
+from flops, where a group starting there would end: the next offset, whether
+the group runs into the next row for each count from one to four, and whether
+it ends exactly at the row end. The offset loop is then one select by head and
+offset, with the group count picking its bit after the select and no add. The
+count fault, the list end and the ID fault are registered once before they are
+decoded to their slot, so a vertex ends one cycle later inside the block. The
+decoder forms the deltas and their prefix sums in two further stages.
+
+The window keeps a held flag per entry for the bank that the entry holds next
+cycle, so its pick starts from flops rather than from a 16-way select of held
+banks. The list input's skid entry loads the port's payload in every ready
+cycle from a registered enable, so ``list_data`` goes straight into flops and
+``list_valid`` reaches only the count, pointer and ready logic.
 
 The arbiters form one block in the middle of the north arm's south strip, over
 the banks, with the windows and probe ports along the same strip. That keeps
@@ -365,3 +376,53 @@ checkpoint, driven by make. Synthesis maps flops and clock cells to LVT, keeps
 ``DFFHQx4`` out (it has no scan twin), and takes clock gates from the
 ``clock_gate`` wrapper. Constraints are the ``func`` and ``shift`` files in
 ``constraints/``, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - checkpoint
+   * - synthesis
+     - ``synth.tcl``
+     - ``1_synth.v``
+   * - floorplan, pins, macros, taps
+     - ``floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - power grid
+     - ``pdn.tcl``
+     - ``3_pdn.odb``
+   * - scan flop replacement
+     - ``scan.tcl``
+     - ``4_scan.odb``
+   * - placement, chain stitching, repair
+     - ``place.tcl``
+     - ``5_1_global.odb``, ``5_place.odb``
+   * - clock tree, setup and hold repair
+     - ``cts.tcl``
+     - ``6_1_tree.odb``, ``6_1_cts.odb``
+   * - global route, repair
+     - ``groute.tcl``
+     - ``6_2_groute.odb``
+   * - detailed route, fill
+     - ``droute.tcl``
+     - ``6_3_route.odb``
+   * - ECO on extracted parasitics
+     - ``eco.tcl``
+     - ``6_4_eco.odb``
+   * - final database, DEF, netlist, SPEF, GDS
+     - ``finish.tcl``, ``make gds``
+     - ``6_final.*``
+
+A stage reruns when the content of its inputs changes. The clock tree stage
+takes the 24 macro clock pins off their nets, places the root buffer at the
+clock pin, resizes the clock gates to ICGx4, builds the tree, removes the tree
+builder's latency-matching delay buffers (about 100 ps on both the register
+tree and the clock-gate tree, with no gain in skew), hangs one BUFx4 leaf
+buffer per macro clock pin one level above the nearest leaf net of its own
+root, and reads the constraints again before repair, so that port budgets
+follow the tree. Signals route on M2 to M7 and the clock on M4 to M7. The kit
+has no antenna rules and no diode cell, so antennas are only checked.
+
+The block is one flat level, so the sign-off's own timing of the final layout
+is the flat timing of the block, and no timing views are written for it.

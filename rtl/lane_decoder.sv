@@ -90,32 +90,37 @@ module lane_decoder (
   logic advance;
 
   // STAGE A: GROUP START
-  // The delta sizes of a group starting at every byte of both held rows are summed from the flops,
-  // so only the sum select and the offset add are inside this loop.
-  logic [7:0]  size_mask;
-  logic [3:0]  size_table [2][32];
-  logic [4:0]  group_length;
-  logic [5:0]  group_end;
-  logic        needs_next_row;
-  logic        end_in_row1;
-
-  function automatic logic [3:0] size_sum(input logic [7:0] tag);
-    return 4'(tag[1:0]) + 4'(tag[3:2]) + 4'(tag[5:4]) + 4'(tag[7:6]);
-  endfunction
+  // Every byte of both held rows is treated as a possible tag byte, and the end of a group that
+  // starts there is worked out from the flops in parallel with the offset select. Only the last
+  // group can hold fewer than four deltas, so its row-end test is formed for every count, and the
+  // count picks one after the select. The offset after the last group is never used.
+  logic [5:0] span_bytes;
+  logic [4:0] start_next [2][32];           // offset after a four-delta group
+  logic [3:0] start_over [2][32];           // bit g: a group of g+1 deltas ends in row 1
+  logic       start_full [2][32];           // a four-delta group ends at the last byte of row 0
+  logic [4:0] offset_next;
+  logic [3:0] over_by_count;
+  logic       ends_at_row_end;
+  logic       needs_next_row;
+  logic       end_in_row1;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      size_mask[2*j +: 2] = {2{3'(j) < group_count}};
-    end
     for (int r = 0; r < 2; r++) begin
       for (int b = 0; b < 32; b++) begin
-        size_table[r][b] = size_sum(held_data[r][8*b +: 8] & size_mask);
+        span_bytes = 6'(b) + 6'd1;
+        for (int g = 0; g < 4; g++) begin
+          span_bytes = span_bytes + 6'(held_data[r][8*b + 2*g +: 2]) + 6'd1;
+          start_over[r][b][g] = span_bytes > 6'd32;
+        end
+        start_full[r][b] = span_bytes == 6'd32;
+        start_next[r][b] = span_bytes[4:0];
       end
     end
-    group_length = 5'(size_table[head][offset]) + 5'(group_count) + 5'd1;
-    group_end = 6'(offset) + 6'(group_length);
-    end_in_row1 = group_end > 6'd32;
-    needs_next_row = end_in_row1 || (group_end == 6'd32 && !last_group);
+    offset_next = start_next[head][offset];
+    over_by_count = start_over[head][offset];
+    ends_at_row_end = start_full[head][offset];
+    end_in_row1 = over_by_count[2'(group_count - 3'd1)];
+    needs_next_row = end_in_row1 || (ends_at_row_end && !last_group);
   end
 
   logic       emit;
@@ -149,7 +154,7 @@ module lane_decoder (
             count_fault = 1'b1;
             state_next = SKIP;
           end else if (advance && (row1_valid || !end_in_row1)) begin
-            shift = group_end >= 6'd32 || last_group;
+            shift = end_in_row1 || ends_at_row_end || last_group;
             if (last_group) begin
               count_fault = end_in_row1 ? !row1_last : !row0_last;
               emit = !count_fault;
@@ -195,7 +200,7 @@ module lane_decoder (
       remaining   <= last_group ? 16'd0 : remaining - 16'd4;
       group_count <= last_group ? 3'd0 : (remaining >= 16'd8) ? 3'd4 : 3'(remaining - 16'd4);
       last_group  <= last_group || remaining <= 16'd8;
-      offset      <= group_end[4:0];
+      offset      <= offset_next;
       first_group <= 1'b0;
     end
   end
@@ -475,6 +480,36 @@ module lane_decoder (
   assign group_id    = queue_id[0];
 
   // FAULTS AND SLOT STATUS
+  // Faults and list ends are registered once before they are decoded to their slot, which keeps
+  // the slot decode out of the group start loop and the running-ID add. All of them reach the
+  // window one cycle later, in their original order. A registered ID fault counts as busy, so that
+  // its slot cannot end before the kill.
+  logic       count_fault_seen;
+  logic       count_fault_kill;
+  logic       list_end_seen;
+  logic [1:0] status_slot;
+  logic       id_fault_seen;
+  logic [1:0] id_fault_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_fault_seen <= 1'b0;
+      count_fault_kill <= 1'b0;
+      list_end_seen    <= 1'b0;
+      id_fault_seen    <= 1'b0;
+    end else begin
+      count_fault_seen <= count_fault;
+      count_fault_kill <= count_fault && state == GROUP;
+      list_end_seen    <= list_end;
+      id_fault_seen    <= advance && id_fault;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_slot   <= list_slot;
+    id_fault_slot <= delta_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       error_kill  <= '0;
@@ -483,17 +518,17 @@ module lane_decoder (
       list_done   <= '0;
     end else begin
       error_kill  <= '0;
-      if (count_fault && state == GROUP) begin
-        error_kill[list_slot] <= 1'b1;
+      if (count_fault_kill) begin
+        error_kill[status_slot] <= 1'b1;
       end
-      if (advance && id_fault) begin
-        error_kill[delta_slot] <= 1'b1;
+      if (id_fault_seen) begin
+        error_kill[id_fault_slot] <= 1'b1;
       end
-      error_count <= count_fault;
-      error_id    <= advance && id_fault;
+      error_count <= count_fault_seen;
+      error_id    <= id_fault_seen;
       list_done   <= '0;
-      if (list_end) begin
-        list_done[list_slot] <= 1'b1;
+      if (list_end_seen) begin
+        list_done[status_slot] <= 1'b1;
       end
     end
   end
@@ -505,7 +540,8 @@ module lane_decoder (
                      || (delta_valid && delta_slot == 2'(s))
                      || (queue_valid[0] && queue_slot[0] == 2'(s))
                      || (queue_valid[1] && queue_slot[1] == 2'(s))
-                     || (state == GROUP && list_slot == 2'(s));
+                     || (state == GROUP && list_slot == 2'(s))
+                     || (id_fault_seen && id_fault_slot == 2'(s));
     end
   end
 

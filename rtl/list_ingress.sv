@@ -56,10 +56,14 @@ module list_ingress #(
   assign list_ready = ready && !rst;
   assign push = list_valid && list_ready;
 
-  // The skid takes the port's data on plain enabled flops, never on a gated clock
+  // The free entry at the write pointer loads the port's payload in every ready cycle, valid or
+  // not, to keep list_valid off the enables of about 540 flops. The skid uses plain enabled flops,
+  // never a gated clock.
+  logic [1:0] skid_load;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (push && skid_write_pointer == 1'(e)) begin
+      if (skid_load[e]) begin
         skid_data[e] <= list_data;
         skid_kind[e] <= list_kind;
         skid_tag[e]  <= list_tag;
@@ -69,8 +73,12 @@ module list_ingress #(
   end
 
   logic [1:0] skid_count_next;
+  logic       write_pointer_next;
+  logic       ready_next;
 
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  assign write_pointer_next = skid_write_pointer ^ push;
+  assign ready_next = skid_count_next < 2'd2;
 
   // The ready flop looks only at the skid, never at the offered beat
   always_ff @(posedge clk) begin
@@ -79,11 +87,13 @@ module list_ingress #(
       skid_write_pointer <= 1'b0;
       skid_read_pointer  <= 1'b0;
       ready              <= 1'b1;
+      skid_load          <= 2'b01;
     end else begin
       skid_count         <= skid_count_next;
-      skid_write_pointer <= skid_write_pointer ^ push;
+      skid_write_pointer <= write_pointer_next;
       skid_read_pointer  <= skid_read_pointer ^ pop;
-      ready              <= skid_count_next < 2'd2;
+      ready              <= ready_next;
+      skid_load          <= ready_next ? 2'(1) << write_pointer_next : 2'b00;
     end
   end
 

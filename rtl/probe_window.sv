@@ -113,14 +113,17 @@ module probe_window #(
   // A pick is the oldest entry of its bank among banks not held, and the four oldest such leaders are taken.
   // A bank is held when a port was refused in the last cycle, for that port's probe and its candidate.
   // Excluding every occupied port instead would leave no pick once a lane holds four banks.
-  logic [15:0]        held_bank;
   logic [15:0]        stall_bank [4];
   logic [15:0]        held_bank_next;
+  logic [3:0]         group_held;
+  logic [ENTRIES-1:0] held_entry;           // the entry's bank is held in this cycle
+  logic [ENTRIES-1:0] held_entry_next;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] leader;
   logic [3:0]         rank [ENTRIES];
 
-  // The held banks are registered, with only the refusal itself decided after the grant
+  // The held state is looked up per entry ahead of the register, for the bank that the entry will
+  // hold in the next cycle. The pick then starts from one flop per entry, not from a 16:1 select.
   always_comb begin
     held_bank_next = '0;
     for (int k = 0; k < 4; k++) begin
@@ -132,13 +135,19 @@ module probe_window #(
         held_bank_next = held_bank_next | stall_bank[k];
       end
     end
+    for (int p = 0; p < 4; p++) begin
+      group_held[p] = held_bank_next[group_id[18*p + 6 +: 4]];
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_entry_next[i] = insert[i] ? group_held[insert_order[i]] : held_bank_next[window_id[i][9:6]];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_bank <= '0;
+      held_entry <= '0;
     end else begin
-      held_bank <= held_bank_next;
+      held_entry <= held_entry_next;
     end
   end
 
@@ -148,7 +157,7 @@ module probe_window #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = window_valid[i] && !held_bank[window_id[i][9:6]];
+      eligible[i] = window_valid[i] && !held_entry[i];
       blocked[i] = 1'b0;
       for (int j = 0; j < ENTRIES; j++) begin
         blocked[i] = blocked[i] || (window_valid[j] && shadow[j][i]);
