@@ -184,7 +184,7 @@ check-floorplan-bad: $(BUILD_DIR)/2_floorplan.odb
 		echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
 
 # TEST COMMAND
-# The checks that every landing runs: the bench and its mutants on the RTL, the flow through global
+# The checks that every landing runs: the bench, its coverage and its mutants on the RTL, the flow through global
 # placement with the floorplan check, the early sign-off of constraints and taps on that database,
 # and the self-tests of the project's own scripts and model.
 
@@ -193,7 +193,7 @@ ci: ci-signoff ci-flow ci-early ci-selftest
 	@echo "ci: 4 passed, 0 failed"
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_legal.odb --out $(SIGNOFF_OUT)/early
