@@ -8,9 +8,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Functional mode holds scan shift and the reset-synchronizer bypass off
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+if {[info exists ::test_controls_free] && $::test_controls_free} {
+    # The flow times the test controls as core_clk inputs, so that they get buffer trees
+    set_input_delay -clock core_clk -max 400 [get_ports {scan_en scan_mode}]
+    set_input_delay -clock core_clk -min 0 [get_ports {scan_en scan_mode}]
+} else {
+    # Functional mode holds scan shift and the reset-synchronizer bypass off
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 source constraints/electrical.sdc
 source /opt/signoff/sdc.tcl

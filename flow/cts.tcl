@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/load.tcl
 read_checkpoint 5_place
 set_thread_count $threads
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 and above at 19
 set_wire_rc -clock -layer M5
@@ -176,7 +176,7 @@ if {[info exists ::env(STOP_AFTER_TREE)]} {
 # TIMING REPAIR
 # Port budgets follow the tree once it is built, so the constraints are read again
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.rpt
 report_worst_slack -max -digits 1
