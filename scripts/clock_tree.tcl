@@ -70,7 +70,11 @@ if {[catch {get_clocks core_clk} clock] || [llength $clock] != 1} { fail "no clo
 set sources [get_property $clock sources]
 if {[llength $sources] != 1} { fail "core_clk has [llength $sources] sources, expected one port" }
 set source [lindex $sources 0]
-set source_arrival [arrival_of $source]
+# Insertion counts from the pin, so the outside driver's delay into the block's own wire and first
+# buffer is left out: the source arrival is the earliest arrival at a load of the port's net
+set source_loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]] -filter "direction == input"]
+if {[llength $source_loads] == 0} { fail "the net of [get_full_name $source] has no loads" }
+set source_arrival [tcl::mathfunc::min {*}[lmap pin $source_loads {arrival_of $pin}]]
 
 # LIBERTY CLOCK TREE DELAY
 proc group_body {text head} {
