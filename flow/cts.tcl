@@ -14,8 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 
 # MACRO CLOCK PINS
-# The tree builder puts macros on a branch of their own that arrives well before the flops, so
-# each macro clock pin leaves its net here and gets a leaf buffer on the register tree afterwards
+# Each macro clock pin leaves its net here and gets a leaf buffer of its own on the core_clk tree
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
@@ -26,11 +25,18 @@ foreach inst [$block getInsts] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lappend macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+        lappend macro_clock_pins $iterm
         $iterm disconnect
     }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# CONFIGURATION CLOCK
+# Non-default rules are left off, since repair after the tree stops on them (ODB-0445)
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -clk_nets [[[$block findBTerm cfg_clk] getNet] getName] \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # ROOT BUFFER
 # The root buffer sits at the clock pin, so the port drives one input over a short wire
@@ -41,131 +47,349 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
     $iterm connect $tree_net
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_core_clk]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_core] clkroot_core_clk]
 [$root findITerm A] connect $root_net
 [$root findITerm Y] connect $tree_net
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 $root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 3 * $dbu}]
 $root setPlacementStatus PLACED
 
+# GROUPING
+# A load list holds {iterm x y} entries in database units
+proc bisect {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+proc half_perimeter {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_loads {items limit span} {
+    if {[llength $items] <= 1 || ([llength $items] <= $limit && [half_perimeter $items] <= $span)} {
+        return [list $items]
+    }
+    lassign [bisect $items] low high
+    return [concat [split_loads $low $limit $span] [split_loads $high $limit $span]]
+}
+
+proc load_centre {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        incr x [lindex $item 1]
+        incr y [lindex $item 2]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# The notch is not ours, so a driver that would land in it is moved to its nearer edge. Its corner
+# is the one vertex of the die outline that lies on neither edge of the bounding box.
+set die_box [$block getDieArea]
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$outline size]} {incr i} {
+    set point [$outline get $i]
+    if {[$point getX] ni [list [$die_box xMin] [$die_box xMax]] && [$point getY] ni [list [$die_box yMin] [$die_box yMax]]} {
+        set notch_x [$point getX]
+        set notch_y [$point getY]
+    }
+}
+
+proc place_cell {inst x y} {
+    global dbu notch_x notch_y
+    if {$x > $notch_x && $y > $notch_y} {
+        if {$x - $notch_x < $y - $notch_y} {
+            set x [expr {$notch_x - $dbu}]
+        } else {
+            set y [expr {$notch_y - $dbu}]
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc new_clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
 # CLOCK GATES
-# Each gate drives a subtree of up to 270 flops, which the x1 cell drives too slowly
+# Each gate is cloned for every group of flops that fits a leaf, so that the gates are the leaf
+# drivers of their flops and gated and free flops sit at the same depth
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-        $inst swapMaster $gate_master
-        incr gates
+        lappend gates $inst
     }
 }
-puts "cts: $gates clock gates resized to $clock_gate_cell"
-
-# CLOCK TREE
-# Non-default rules are left off, since repair after the tree stops on them (ODB-0445)
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
-
-# DELAY BUFFERS
-# The tree builder pads the register tree and the clock-gate tree with delay buffers to match its
-# estimate of the gated subtrees, which adds about 100 ps to both with no gain in skew here. They
-# are taken out, and the skew is measured afterwards.
-set delay_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-        continue
+set leaf_drivers {}
+set clones 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set flops {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend flops [list $iterm $x $y]
+        }
     }
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    foreach iterm [$output_net getITerms] {
-        $iterm disconnect
-        $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
-    incr delay_buffers
-}
-puts "cts: $delay_buffers delay buffers removed"
-
-# LEAF BUFFERS
-# Leaf nets of the tree below a root net, each with the net one level up, found through the tree
-# builder's buffers
-proc tree_leaves {root} {
-    set nets [list [list $root $root]]
-    set leaves {}
-    while {[llength $nets]} {
-        lassign [lindex $nets 0] net parent
-        set nets [lrange $nets 1 end]
-        set children {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(clkroot|clkbuf)} [$inst getName]]} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend children [list [$output getNet] $net]
-                }
+    set index 0
+    foreach group [split_loads $flops $clock_gate_fanout [expr {$clock_gate_span * $dbu}]] {
+        set driver $gate
+        if {$index > 0} {
+            set driver [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+            foreach pin {ENA SE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
+            set net [new_clock_net "[$gated_net getName]_clone$index"]
+            [$driver findITerm GCLK] connect $net
+            foreach flop $group {
+                [lindex $flop 0] disconnect
+                [lindex $flop 0] connect $net
+            }
+            incr clones
         }
-        if {[llength $children]} {
-            lappend nets {*}$children
-        } else {
-            lappend leaves [list $net $parent]
-        }
+        place_cell $driver {*}[load_centre $group]
+        lappend leaf_drivers [list [$driver findITerm CLK] {*}[load_centre $group]]
+        incr index
     }
-    return $leaves
 }
+puts "cts: [llength $gates] clock gates resized to $clock_gate_cell, $clones clones added"
 
-proc net_driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
+# FREE FLOPS
+set flops {}
+foreach iterm [$tree_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $gate_master} {
+        lassign [$iterm getAvgXY] found x y
+        lappend flops [list $iterm $x $y]
     }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            set box [$pin getBBox]
-            return [list [$box xMin] [$box yMin]]
-        }
-    }
-    return {0 0}
 }
-
-set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
-set leaf_count 0
-foreach entry $macro_clock_pins {
-    lassign $entry inst_name pin net_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-
-    # The leaf buffer hangs one level above the nearest leaf net of the same root, so that it
-    # stands in for a leaf buffer and gated macros stay behind their gate
-    set best ""
-    set best_distance 1e12
-    foreach entry [tree_leaves [$block findNet $net_name]] {
-        lassign $entry leaf parent
-        lassign [net_driver_location $leaf] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $parent
-            set best_distance $distance
-        }
+set index 0
+foreach group [split_loads $flops $clock_leaf_fanout [expr {$clock_leaf_span * $dbu}]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] clkleaf_$index]
+    set net [new_clock_net clknet_leaf_$index]
+    [$buffer findITerm Y] connect $net
+    foreach flop $group {
+        [lindex $flop 0] disconnect
+        [lindex $flop 0] connect $net
     }
+    place_cell $buffer {*}[load_centre $group]
+    lappend leaf_drivers [list [$buffer findITerm A] {*}[load_centre $group]]
+    incr index
+}
+puts "cts: [llength $flops] free flops on $index leaf buffers"
 
-    set name "clkleaf_[string map {. _ [ _ ] _} $inst_name]_$pin"
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+# MACRO LEAF BUFFERS
+foreach iterm $macro_clock_pins {
+    set name "clkleaf_[string map {\\ {} . _ [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] $name]
+    set net [new_clock_net ${name}_net]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [expr {$pin_x - 4 * $dbu}] $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s on %s (driver %.1f um away)" $inst_name $pin [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
-    incr leaf_count
+    lassign [$iterm getAvgXY] found x y
+    place_cell $buffer [expr {$x - 4 * $dbu}] $y
+    lappend leaf_drivers [list [$buffer findITerm A] [expr {$x - 4 * $dbu}] $y]
 }
-puts "cts: $leaf_count leaf buffers"
+puts "cts: [llength $macro_clock_pins] macro leaf buffers, [llength $leaf_drivers] leaf drivers"
+
+# BRANCHES
+# The root feeds eight branches, and every branch splits its leaf drivers in eight by location
+# until a branch buffer drives at most branch_fanout of them, so every leaf driver sits at the
+# same depth. Connections longer than repeat_distance get repeaters along their path.
+set depth 1
+while {8 ** $depth * $clock_branch_fanout < [llength $leaf_drivers]} {
+    incr depth
+}
+
+proc eighths {items} {
+    set parts [list $items]
+    for {set k 0} {$k < 3} {incr k} {
+        set parts [concat {*}[lmap part $parts {bisect $part}]]
+    }
+    return $parts
+}
+
+set repeaters 0
+proc connect_load {net x y iterm load_x load_y} {
+    global block dbu clock_branch_buffer clock_repeat_distance repeaters
+    set dx [expr {$load_x - $x}]
+    set dy [expr {$load_y - $y}]
+    set distance [expr {abs($dx) + abs($dy)}]
+    set count [expr {int($distance / ($clock_repeat_distance * $dbu))}]
+    for {set i 1} {$i <= $count} {incr i} {
+        set step [expr {$distance * $i / ($count + 1)}]
+        if {$step <= abs($dx)} {
+            set repeater_x [expr {$x + ($dx < 0 ? -$step : $step)}]
+            set repeater_y $y
+        } else {
+            set repeater_x $load_x
+            set repeater_y [expr {$y + ($dy < 0 ? -1 : 1) * ($step - abs($dx))}]
+        }
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_buffer] clkrep_$repeaters]
+        set repeater_net [new_clock_net clknet_rep_$repeaters]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        place_cell $repeater [expr {round($repeater_x)}] [expr {round($repeater_y)}]
+        set net $repeater_net
+        incr repeaters
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+set children [dict create]
+proc build_branch {items level depth name} {
+    global block clock_branch_buffer children
+    set loads $items
+    if {$level < $depth} {
+        set loads {}
+        set index 0
+        foreach part [eighths $items] {
+            if {[llength $part]} {
+                lappend loads [build_branch $part [expr {$level + 1}] $depth ${name}_$index]
+            }
+            incr index
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_buffer] clkbuf_$name]
+    set net [new_clock_net clknet_$name]
+    [$buffer findITerm Y] connect $net
+    lassign [load_centre $loads] x y
+    place_cell $buffer $x $y
+    foreach load $loads {
+        connect_load $net $x $y {*}$load
+    }
+    dict set children [$buffer getName] [lmap load $loads {[[lindex $load 0] getInst] getName}]
+    return [list [$buffer findITerm A] $x $y]
+}
+
+lassign [$root getLocation] root_x root_y
+set index 0
+foreach part [eighths $leaf_drivers] {
+    set branch [build_branch $part 1 $depth $index]
+    connect_load $tree_net $root_x $root_y {*}$branch
+    dict lappend children [$root getName] [[[lindex $branch 0] getInst] getName]
+    incr index
+}
+puts "cts: $depth branch levels below the root, $repeaters repeaters"
+global_connect
+detailed_placement
+
+# BALANCING
+# Each branch gets the delay that its latest leaf driver lacks against a target a little below the
+# latest of all, as a chain of small buffers at its input. Delay given to a branch counts for
+# everything below it, and a few rounds of timing correct the estimate in both directions.
+set_propagated_clock [all_clocks]
+
+proc latest_below {name} {
+    global children arrival
+    if {[dict exists $children $name]} {
+        set arrival($name) [tcl::mathfunc::max {*}[lmap child [dict get $children $name] {latest_below $child}]]
+    }
+    return $arrival($name)
+}
+
+set delays 0
+set chains [dict create]
+proc add_delay {name} {
+    global block clock_delay_buffer delays chains
+    set inst [$block findInst $name]
+    set input [clock_input $inst]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clkdelay_$delays]
+    set delay_net [new_clock_net clknet_delay_$delays]
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delay_net
+    $input connect $delay_net
+    place_cell $buffer {*}[$inst getLocation]
+    dict lappend chains $name [$buffer getName]
+    incr delays
+}
+
+proc remove_delay {name} {
+    global block chains
+    set buffer [$block findInst [lindex [dict get $chains $name] end]]
+    dict set chains $name [lrange [dict get $chains $name] 0 end-1]
+    set input [clock_input [$block findInst $name]]
+    set net [[$buffer findITerm A] getNet]
+    set delay_net [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+    $input connect $net
+}
+
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    array unset arrival
+    foreach item $leaf_drivers {
+        set inst [[lindex $item 0] getInst]
+        set output [clock_output $inst]
+        set arrival([$inst getName]) [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+    }
+    set latest [latest_below [$root getName]]
+    if {$round == 0} {
+        set target [expr {$latest - $clock_balance_margin}]
+    }
+    set early [tcl::mathfunc::min {*}[lmap item $leaf_drivers {set arrival([[[lindex $item 0] getInst] getName])}]]
+    puts [format "cts: balance round %d, leaf drivers from %.1f to %.1f ps" $round $early $latest]
+
+    set added 0
+    set removed 0
+    set queue [lmap child [dict get $children [$root getName]] {list $child 0.0}]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry name covered
+        set missing [expr {$target - $arrival($name) - $covered}]
+        set count 0
+        if {$missing >= 0.5 * $clock_delay_step} {
+            set count [expr {max(1, int($missing / $clock_delay_step))}]
+            for {set k 0} {$k < $count} {incr k} {
+                add_delay $name
+            }
+            incr added $count
+        } elseif {$missing < -0.35 * $clock_delay_step && [dict exists $chains $name]} {
+            set count [expr {max(min(-1, int($missing / $clock_delay_step)), -[llength [dict get $chains $name]])}]
+            for {set k 0} {$k < -$count} {incr k} {
+                remove_delay $name
+            }
+            incr removed [expr {-$count}]
+        }
+        if {[dict exists $children $name]} {
+            foreach child [dict get $children $name] {
+                lappend queue [list $child [expr {$covered + $count * $clock_delay_step}]]
+            }
+        }
+    }
+    puts "cts: $added delay buffers added, $removed removed"
+    if {$added + $removed == 0} {
+        break
+    }
+    detailed_placement
+}
+puts "cts: [llength [concat {*}[dict values $chains]]] delay buffers"
+
 global_connect
 detailed_placement
 write_checkpoint 6_1_tree

@@ -90,13 +90,25 @@ set place_density 0.62
 set timing_reweight_overflow {30}
 
 # CLOCK TREE
+# cfg_clk is built by the tree builder, core_clk by the stage's own trunk, leaves and balancing
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_gate_cell ICGx4_ASAP7_75t_L
-set clock_gate_fanout 32
-set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
+set clock_root_core BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_fanout 20
+set clock_gate_span 50
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_fanout 28
+set clock_leaf_span 60
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_branch_fanout 18
+set clock_repeat_distance 120
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 24
+set clock_balance_margin 20
+set clock_balance_rounds 6
 set hold_margin_ps 10
 set hold_buffer_percent 20
 
