@@ -3,10 +3,16 @@ source flow/load.tcl
 read_checkpoint 6_3_route
 set_thread_count $threads
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
+
+# A run can pass the routed database on unchanged (SKIP_ECO)
+if {[info exists ::env(SKIP_ECO)]} {
+    write_checkpoint 6_4_eco
+    exit
+}
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

@@ -3,7 +3,7 @@ source flow/load.tcl
 read_checkpoint 6_1_cts
 set_thread_count $threads
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
@@ -14,23 +14,25 @@ set report_dir $build_dir/reports
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-pin_access
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
 # REPAIR
-# Slew and timing are repaired on the global-route parasitics, with the routes updated in place
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+# Slew and timing are repaired on the global-route parasitics, with the routes updated in place. A
+# run can leave this to the ECO stage (SKIP_GROUTE_REPAIR), since repair here takes about an hour.
+if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+}
 global_connect
 check_placement -verbose
 write_checkpoint 6_2_groute
