@@ -7,7 +7,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report_dir $build_dir/reports
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+detailed_route \
     -output_drc $report_dir/droute_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS
