@@ -138,3 +138,54 @@ flow that has not run yet.
        ends the access with ``BRIDGE.aborted``. After its reset the core side
        waits for the request to be low before it carries out any access.
      - ``test=reset_start``, ``test=reset_sweep``
+   * - DR15
+     - With ``scan_en`` under case analysis in the flow's constraints,
+       ``buffer_ports`` and repair left it alone, and the first routing run
+       met one net of 14,557 pins. In shift the enable could not switch every
+       flop within a cycle, and no sign-off mode times it, since both hold it
+       constant.
+     - high
+     - The flow reads ``constraints/flow.sdc``, which makes ``scan_en`` and
+       ``scan_mode`` ``core_clk`` inputs with hold checks and no setup check,
+       so repair buffers them for slew and capacitance. Their delay (about
+       2.4 ns at SS through a chain of slew buffers) is checked by no mode,
+       against a 10 ns shift period.
+     - run r04 (global route reports the largest net)
+   * - DR16
+     - After reset each ``scan_out`` follows the last flop of its chain,
+       which no reset reaches, so the port is unknown in functional use and
+       toggles with traffic.
+     - medium
+     - The stitching puts an AND gate with ``scan_en`` before each scan
+       output's port buffer.
+     - ``scripts/four_state_sim.sh --netlist`` on the final netlist (planned)
+   * - DR17
+     - The four-state simulation of the RTL passed with the reset of the
+       control bridge's acknowledge removed. Icarus takes the else arm of a
+       branch whose condition is still unknown, which clears the flop before
+       reset acts.
+     - medium
+     - The reset check also runs on the synthesized and final netlists,
+       where the same fault fails.
+     - ``scripts/four_state_sim.sh --netlist``
+   * - DR18
+     - The synthesis script's ABC commands have no delay-target placeholder,
+       so ``-D 1000`` is ignored. ABC takes its own slowest path (about
+       1,150 ps) as the target and trades every shorter path for area, which
+       turns prefix and select trees into chains and takes back part of each
+       RTL cut.
+     - medium
+     - Open. The path that ABC rates at 1,150 ps must be found and the
+       target passed to the mapper.
+     - none yet
+   * - DR19
+     - The tree builder kept the clock gates on a tree of their own and
+       matched it to the register tree with delay buffers, about 100 ps on
+       both, and a gate that drove 260 flops needed a subtree that arrived
+       late at them and left its enable path short by that delay.
+     - high
+     - The clock tree stage builds core_clk's tree by script: each gate is
+       cloned for every 20 of its flops so that the gates are leaf drivers,
+       a trunk splits in eighths from a root at the pin, and early branches
+       are padded with delay buffers.
+     - ``scripts/clock_report.py`` after the clock tree stage
