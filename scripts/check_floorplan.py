@@ -299,7 +299,7 @@ class Checker:
                      iterm.getInst().getMaster().getName().startswith("SDFH")) or
                  (iterm.getMTerm().getName() == "D" and
                   iterm.getInst().getMaster().getName().startswith("DLL"))]
-        if loads or depth > 8:
+        if loads or depth > 16:
             return loads
         for iterm in net.getITerms():
             master = iterm.getInst().getMaster().getName()
@@ -314,11 +314,13 @@ class Checker:
     def reaches_port(self, net, port, depth=0):
         if any(bterm.getName() == port for bterm in net.getBTerms()):
             return True
-        if depth > 8:
+        if depth > 16:
             return False
         for iterm in net.getITerms():
             master = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and master.startswith(("BUF", "HB", "INV")):
+            # The stitching gates each scan output with scan_en
+            gate = master.startswith("AND2") and iterm.getInst().getName().startswith("scan_out_gate")
+            if iterm.isInputSignal() and (master.startswith(("BUF", "HB", "INV")) or gate):
                 output = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal())
                 if output.getNet() is not None and self.reaches_port(output.getNet(), port, depth + 1):
                     return True
