@@ -103,6 +103,16 @@ def main():
     notch_box = [(die.xMin() + options.notch_x * die.dx()) / micron,
                  (die.yMin() + options.notch_y * die.dy()) / micron,
                  die.xMax() / micron, die.yMax() / micron]
+
+    # On a rectilinear die the notch corner is the outline's one vertex on neither edge of its
+    # bounding box, and the core keeps the die's margin from it
+    outline = block.getDieAreaPolygon().getPoints() if hasattr(block, "getDieAreaPolygon") else []
+    inner = [point for point in outline
+             if point.getX() not in (die.xMin(), die.xMax()) and point.getY() not in (die.yMin(), die.yMax())]
+    if len(inner) == 1:
+        margin = (die.xMax() - core.xMax()) / micron
+        notch_box = [inner[0].getX() / micron - margin, inner[0].getY() / micron - margin,
+                     die.xMax() / micron, die.yMax() / micron]
     full_core = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     notch = overlap_area(core_box, notch_box)
     l_core = full_core - notch
