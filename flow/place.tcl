@@ -226,9 +226,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# Sizing and buffering of the worst paths only. Total negative slack is left to the repair after
-# the clock tree, where the latencies are known.
+# The worst paths first, then every violating endpoint. After the path fixes only a few dozen
+# endpoints fail, most on the grant loop's high-fanout nets, so the full repair with gate cloning
+# is cheap here.
 repair_timing -setup -repair_tns 0 -skip_gate_cloning
+repair_timing -setup
 
 # DETAILED PLACEMENT
 global_connect
