@@ -306,8 +306,34 @@ The outline follows from 52% starting utilization, counted as standard cells
 plus macros over the L core. The macros take 17,928 um2 at 4 lanes (16 x
 16.72 x 42.0, 4 x 33.25 x 46.8 and 2 x 8.36 x 28.0). With the plan's 6,500
 um2 of cells that gives an L core of 46,980 um2 and a box of about 303 x 189
-um. The outline is recomputed from the first synthesized netlist and fixed at
-RTL freeze.
+um. The outline was recomputed from each synthesized netlist until RTL
+freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b1bfaee. Its netlist has 106,054 cells with the
+macros (14,483 flops, 13,222.7 um2 of cells), and 52% starting utilization
+gives the outline that the flow now keeps fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die bounding box
+     - 349.056 x 218.160 um, 76,150.1 um2
+   * - notch corner
+     - (209.088, 118.800) um
+   * - L-shaped die
+     - 62,242.8 um2
+   * - L core, inside a 2.16 um margin
+     - 59,811.1 um2
+   * - starting utilization
+     - 52.1% (cells and macros over the L core)
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded with it.
 
 * North arm (x < 0.6 W, y > 0.55 H). The list ingress sits at the notch's west
   edge, where the list beats enter. The segment buffers stand in a row along

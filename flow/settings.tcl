@@ -53,13 +53,14 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set min_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
-# The outline follows from the first netlist until die_width and die_height are set
+# The outline followed from the netlist at 52% starting utilization until RTL freeze, and is
+# fixed at the frozen RTL's (commit b1bfaee: 106,054 cells, L core 59,811.1 um2)
 set utilization 0.52
 set aspect_ratio 1.6
 set notch_x_fraction 0.6
 set notch_y_fraction 0.55
-set die_width ""
-set die_height ""
+set die_width 349.056
+set die_height 218.160
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_halo 1.08
