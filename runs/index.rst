@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow from a committed RTL and flow. WNS and TNS are
 setup at SS, hold is the worst hold slack at FF, all in ps (TNS in ns), with
-5% OCV and 30 ps setup uncertainty and ideal clocks before the tree. Timing
+5% OCV and 30 ps setup uncertainty, ideal clocks before the tree and propagated
+after it, at the last stage reached. Timing
 through the SRAM macros rests on their typical-only Liberty and is an
 estimate. Cells count everything in the synthesized netlist, macros included.
 
@@ -43,3 +44,25 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 109,667
      - 15,374
      - `r02_place_repair.rst`
+   * - r03
+     - ad9f5ae, a30cacc
+     - detailed routing, not ended (global route without repair)
+     - -390.8
+     - -267.0
+     - -142.8
+     - 0
+     - 56,850 after the first pass
+     - 109,667
+     - 16,460
+     - `r03_first_full.rst`
+   * - r04
+     - b1bfaee, dd590dc
+     - detailed placement
+     - -47.4
+     - -0.8
+     - -12.3
+     - not routed
+     - not routed
+     - 106,054
+     - 14,963
+     - `r04_freeze_place.rst`

@@ -9,11 +9,13 @@ is built flat in ASAP7 for 1.0 GHz, with four lanes, 22 SRAM macros and about
 110,000 standard cells (50,000 planned), on an L-shaped outline around the
 router stop.
 
-![Placed layout of run r02](runs/r02_place.png)
+![Placed layout of run r04](runs/r04_place.png)
 
-Placed layout of run r02: the segment buffers along the north edge, the 16
-frontier banks in the south band, the two bitmap regfiles below the router's
-notch (purple, northeast), and the standard cells in the channels.
+Placed layout of run r04, the frozen RTL: the four segment buffers along the
+north edge, the 16 frontier banks in the south band, the two bitmap regfiles
+below the router's notch (purple, northeast), and the standard cells in the
+channels. Pins are on the west edge (scan), the south edge (control and
+results) and the notch's edges (list and request ports, clock).
 
 ## Targets and results
 
@@ -23,40 +25,45 @@ Liberty and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup slack >= 0 | -71.1 ps worst setup slack after placement, ideal clocks (target for this stage -50 ps) | run r02 |
-| hold at FF | >= 0 | -12.2 ps after placement, before hold repair | run r02 |
-| sustained probe rate | >= 9,000 per 1,000 cycles | 9,489 | bench `test=workload,seed=1`, commit ad9f5ae |
-| peak probe rate | 16 in one cycle | 16 | bench `test=peak,seed=1`, commit ad9f5ae |
-| size | about 50,000 cells, at most 100,000 | 109,667 synthesized, macros included | run r02 |
-| starting utilization | 52% over the L core | 51.7% (outline 350.784 x 220.320 um) | run r02 |
-| scan | 12 chains within one flop | 12 chains of 1,205 to 1,206 flops, 1 lockup latch | run r02 |
-| SLVT share | at most 25% of cells | 12.8% | `scripts/cell_mix.py` on run r02 |
-| hold buffers | at most 10% of cell area | not measured, no hold repair yet | |
-| clock skew | at most 80 ps over flops and 24 macro clock pins | not measured, no clock tree yet | |
-| insertion delay | at most 350 ps | not measured, no clock tree yet | |
-| port budgets | 400, 500 and 2,200 ps | not measured, no clock tree yet | |
+| core clock at SS | 1.0 GHz, setup slack >= 0 | -47.4 ps worst setup slack after placement, ideal clocks (target for this stage -50 ps); -150.7 ps after the clock tree and its repair, -390.8 ps at global route without repair | runs r04, r03 |
+| hold at FF | >= 0 | +3.8 ps after the clock tree's hold repair, -142.8 ps at global route without repair | run r03 |
+| sustained probe rate | >= 9,000 per 1,000 cycles | 9,508 | bench `test=workload,seed=1`, commit b1bfaee |
+| peak probe rate | 16 in one cycle | 16 | bench `test=peak,seed=1`, commit b1bfaee |
+| size | about 50,000 cells, at most 100,000 | 106,054 synthesized, macros included | run r04 |
+| starting utilization | 52% over the L core | 52.1% (outline 349.056 x 218.160 um, fixed at RTL freeze) | run r04 |
+| scan | 12 chains within one flop | 12 chains of 1,206 to 1,207 flops, 1 lockup latch | run r04 |
+| SLVT share | at most 25% of cells | 13.1% after the clock tree | `scripts/cell_mix.py` on run r03 |
+| hold buffers | at most 10% of cell area | 4.6% (10,349 cells) after the clock tree | `scripts/cell_mix.py` on run r03 |
+| clock skew | at most 80 ps over flops and 24 macro clock pins | 273.4 ps with the tree builder's tree (r03); 40.5 ps with the stage's own tree, M5 clock wires, before repair | run r03; commit e96c8b6 on the r02 placement |
+| insertion delay | at most 350 ps from the pin | about 505 ps (r03); 345.2 ps with the stage's own tree | run r03; commit e96c8b6 on the r02 placement |
+| port budgets | 400, 500 and 2,200 ps | not measured by sign-off yet | |
 | static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS, routing | clean | not routed yet | |
-| bench, mutants | all runs pass, 85% and 70% of mutants | 12 runs pass; 27 of 30 and 15 of 20 mutants caught | `signoff run --only bench,mutants`, commit abef1e7 |
+| DRC, LVS, routing | clean | not measured: detailed routing of r03 did not end in the session (56,850 violations after its first pass) | run r03 |
+| bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 runs pass; 100% of lines, 99.4% of branches; 27 of 30 and 17 of 20 mutants caught | `signoff run --only bench,coverage,mutants`, commit b1bfaee |
 
 ## Status
 
-The design is not signed off. The full RTL at four lanes, its testbench and
-the flow through placement exist, and the bench passes with the throughput
-goals met. Open items:
+The design is not signed off. The RTL is frozen at commit b1bfaee, with the
+outline that 52% starting utilization gives: a die of 349.056 x 218.160 um
+(76,150.1 um2 bounding box, 62,242.8 um2 without the notch) and an L core of
+59,811.1 um2 (`doc/plan.rst`, RTL freeze). Later RTL changes need a reason
+from a report, a review finding or a failing test. Open items:
 
-- Setup timing at 1.0 GHz is not met after placement: -71.1 ps in run r02,
-  against -411.5 ps in r01. The decoder's group count, the list input's skid
-  enables, the window's candidate pick and the stage-2 forward path are the
-  worst paths. The run records `runs/r01_trial_place.rst` and
-  `runs/r02_place_repair.rst` have the paths and the fixes.
-- The cell count is about 2.2 times the planned 50,000, and over the
-  specification's ceiling of 100,000 since the timing changes of ad9f5ae
-  (109,667 synthesized in run r02). Three lanes would come
-  nearer but cannot reach the locked throughput goals, so four lanes stay.
-- No clock tree, routing, GDS or whole sign-off run has been made, so skew,
-  insertion, hold buffers, port budgets, IR drop, DRC and LVS are not measured.
-- The RTL is not frozen, and the outline follows the latest netlist.
+- Placed setup at SS is -47.4 ps in run r04, within the placement target of
+  -50 ps (r02: -71.1 ps). The worst path left is the grant loop from the probe
+  ports through the arbiter into the windows' held flags, and the repair
+  after the clock tree must close the rest.
+- The first pass to GDS (run r03, on the r02 placement) reached detailed
+  routing, which did not end within the session, so there is no GDS and no
+  whole sign-off run yet. Clock skew and insertion failed with the tree
+  builder's tree; the stage now builds core_clk's tree itself and meets both
+  on the estimate, which the next pass must confirm after routing.
+- The cell count is about 2.1 times the planned 50,000, over the
+  specification's ceiling of 100,000 (106,054 at RTL freeze). Three lanes
+  would come nearer but cannot reach the locked throughput goals, so four
+  lanes stay. The synthesis script's ABC target is ignored (DR18), which
+  costs both delay and area.
+- `signoff/pending` lists the project's own checks that have not passed yet.
 
 ## Layout of the repository
 
@@ -88,7 +95,7 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/bfs_checker.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/bfs_checker.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan check and
@@ -99,4 +106,12 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth` ... `make place` | the flow stage by stage, checkpoints in `build/flow/` |
+| `make cts`, `groute`, `droute`, `eco`, `finish`, `gds` | clock tree to GDS; `SKIP_GROUTE_REPAIR=1` and `SKIP_ECO=1` shorten a run |
+| `make signoff` | the level from a clean checkout to GDS, the whole `signoff run`, then `scripts/own_checks.sh` |
+| `make own-checks` | skew, insertion, per-macro clock report, hold buffers, SLVT share, scan shift and four-state reset simulations on the final layout; a miss passes only while its key is in `signoff/pending` |
+| `make scan-sim`, `four-state-sim` | the scan shift and four-state reset simulations alone |
 | `make model` | reference-model self-test and throughput figures |
+
+The sign-off command is the only sign-off; the project's own scripts measure
+only what it does not (skew, insertion, the per-macro clock report, hold
+buffers, SLVT share, utilization, scan chains and the reset state).
