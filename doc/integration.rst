@@ -12,9 +12,9 @@ Outline and pins
 
 The die is the bounding box of the L, with the router's notch cut from its
 northeast corner (x > 0.6 W, y > 0.55 H). Nothing of the block is in the
-notch on any layer. The outline follows the netlist until RTL freeze. Run r02
-gives a box of 350.784 x 220.320 um with the notch corner at (210.384,
-120.960).
+notch on any layer. The outline is fixed at RTL freeze (commit b1bfaee): a
+box of 349.056 x 218.160 um with the notch corner at (209.088, 118.800), so
+the block takes 62,242.8 um2 of the tile.
 
 .. list-table::
    :header-rows: 1

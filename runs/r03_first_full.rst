@@ -57,3 +57,34 @@ had kept from buffering (DR15). With global-route parasitics and no repair,
 setup read -390.8 ps (TNS -267.0 ns) and hold -142.8 ps (TNS -101.9 ns), the
 hold loss coming from the clock nets' routed resistance against the M5
 estimate that the tree was balanced with.
+
+Detailed routing
+----------------
+
+Pin access took 10 minutes and the first pass 34 minutes, at 19 GB. Most
+markers of the first pass are end-of-line keep-outs, shorts and spacing on
+M2 and M3, where the cells' pins sit and M2 carries 41% of its tracks::
+
+    [INFO DRT-0199]   Number of violations = 56850.
+    Viol/Layer          M1     M2     V2     M3     V3     M4 ...
+    Short                0   4607    149   4445     24    241 ...
+    eolKeepOut           0  17280      0   2289      0   1432 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - minutes
+   * - 0
+     - 56,850
+     - 34
+   * - 1
+     - 12,105
+     - 33
+
+The router had not ended when the session closed, so this run has no routed
+database, GDS, extraction or sign-off run. The next pass routes the frozen
+RTL of run r04 with the stage's own clock tree, with the global-route repair
+and the ECO stage in, and should start detailed routing early enough in a
+session to reach sign-off.
