@@ -441,14 +441,20 @@ checkpoint, driven by make. Synthesis maps flops and clock cells to LVT, keeps
      - ``6_final.*``
 
 A stage reruns when the content of its inputs changes. The clock tree stage
-takes the 24 macro clock pins off their nets, places the root buffer at the
-clock pin, resizes the clock gates to ICGx4, builds the tree, removes the tree
-builder's latency-matching delay buffers (about 100 ps on both the register
-tree and the clock-gate tree, with no gain in skew), hangs one BUFx4 leaf
-buffer per macro clock pin one level above the nearest leaf net of its own
-root, and reads the constraints again before repair, so that port budgets
-follow the tree. Signals route on M2 to M7 and the clock on M4 to M7. The kit
-has no antenna rules and no diode cell, so antennas are only checked.
+builds core_clk's tree itself. It takes the 24 macro clock pins off their
+nets, clones each clock gate (ICGx4) for every 20 of its flops within 50 um so
+that the gates are leaf drivers, hangs the free flops on BUFx12f leaf buffers
+by 28 within 60 um and each macro clock pin on a leaf buffer of its own, and
+splits the leaf drivers in eighths under a BUFx24 root at the clock pin, with
+BUFx16f branch buffers and a repeater every 120 um. Six rounds of timing then
+pad early branches with BUFx2 chains to 20 ps below the latest leaf. The tree
+builder builds only ``cfg_clk``. The stage reads the constraints again before
+repair, so that port budgets follow the tree. Signals route on M2 to M7 and
+the clock on M4 to M7. The kit has no antenna rules and no diode cell, so
+antennas are only checked. The flow reads ``constraints/flow.sdc``, which
+leaves ``scan_en`` and ``scan_mode`` free with hold checks only, so that
+repair buffers them and shift paths get hold repair; the sign-off modes hold
+them by case analysis.
 
 The block is one flat level, so the sign-off's own timing of the final layout
 is the flat timing of the block, and no timing views are written for it.
