@@ -51,7 +51,7 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - -267.0
      - -142.8
      - 0
-     - 56,850 after the first pass
+     - 32 after pass 8, not ended
      - 109,667
      - 16,460
      - `r03_first_full.rst`

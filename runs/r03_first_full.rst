@@ -78,12 +78,29 @@ M2 and M3, where the cells' pins sit and M2 carries 41% of its tracks::
      - minutes
    * - 0
      - 56,850
-     - 34
+     - 36
    * - 1
      - 12,105
-     - 33
+     - 34
+   * - 2
+     - 10,930
+     - 27
+   * - 3
+     - 650
+     - 13
+   * - 4
+     - 147
+     - 5
+   * - 5
+     - 56
+     - 4
+   * - 6 to 8
+     - 36, 33, 32
+     - 2 to 3 each
 
-The router had not ended when the session closed, so this run has no routed
+The markers fell quickly from the third pass on, so the design routes at
+this density, and the last few dozen were being worked off one pass at a
+time. The router had not ended when the session closed, so this run has no routed
 database, GDS, extraction or sign-off run. The next pass routes the frozen
 RTL of run r04 with the stage's own clock tree, with the global-route repair
 and the ECO stage in, and should start detailed routing early enough in a

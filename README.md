@@ -38,7 +38,7 @@ Liberty and is an estimate.
 | insertion delay | at most 350 ps from the pin | about 505 ps (r03); 345.2 ps with the stage's own tree | run r03; commit e96c8b6 on the r02 placement |
 | port budgets | 400, 500 and 2,200 ps | not measured by sign-off yet | |
 | static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS, routing | clean | not measured: detailed routing of r03 did not end in the session (56,850 violations after its first pass) | run r03 |
+| DRC, LVS, routing | clean | not measured: detailed routing of r03 did not end in the session (56,850 markers after its first pass, 32 after its ninth) | run r03 |
 | bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 runs pass; 100% of lines, 99.4% of branches; 27 of 30 and 17 of 20 mutants caught | `signoff run --only bench,coverage,mutants`, commit b1bfaee |
 
 ## Status
