@@ -7,7 +7,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report_dir $build_dir/reports
 
 # DETAILED ROUTE
-detailed_route \
+# The router's passes fall to a few minutes each once the markers are down to a few dozen, and a
+# full-size run stood at 31 markers after nine passes with the count hardly moving: twelve passes
+# end it, and what is left stays in the DRC report and goes to the ECO stage and sign-off
+detailed_route -droute_end_iter 12 \
     -output_drc $report_dir/droute_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS

@@ -61,7 +61,7 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route \
+detailed_route -droute_end_iter 12 \
     -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # FILL
