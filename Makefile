@@ -139,7 +139,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 # The whole sign-off run on the final layout, then the project's own checks of what it does not measure
 .PHONY: signoff own-checks
 signoff: $(BUILD_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full
 	$(MAKE) own-checks
 
 own-checks: $(BUILD_DIR)/6_final.odb

@@ -1,10 +1,16 @@
 include = "signoff/bfs_checker.limits.toml"
 design = "design.json"
+# Time-outs are scaled for a flat design of about 110,000 cells
+patience = 3
+
+# The flow's build folder; another run's folder is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,6 +42,11 @@ reason = "scan flops and chains are built after synthesis, and the RTL ties scan
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from cfg_clk flops to core_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "zero by the interface: the request word's reserved bits 52:32, and the result word's bits 63:50 above the parent's 18-bit source vertex ID"
 
 [[crossing]]
 scheme = "reset"
