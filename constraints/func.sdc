@@ -8,12 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-if {[info exists ::test_controls_free] && $::test_controls_free} {
-    # The flow times the test controls as core_clk inputs, so that they get buffer trees
-    set_input_delay -clock core_clk -max 400 [get_ports {scan_en scan_mode}]
-    set_input_delay -clock core_clk -min 0 [get_ports {scan_en scan_mode}]
-} else {
-    # Functional mode holds scan shift and the reset-synchronizer bypass off
+# Functional mode holds scan shift and the reset-synchronizer bypass off. The flow leaves them free
+# and times them as core_clk inputs below, so that they get buffer trees.
+if {!([info exists ::test_controls_free] && $::test_controls_free)} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 }
@@ -40,6 +37,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# CORE_CLK: TEST CONTROLS IN THE FLOW
+# Like the other ports, their budgets count from the clock's mean arrival at the registers, as in
+# shift mode, so that the built tree's latency is not taken for a hold miss at every flop
+if {[info exists ::test_controls_free] && $::test_controls_free} {
+    set_input_delay {*}$core_outside -max 400 [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+}
+
 # CFG_CLK: CONTROL PORT
 set cfg_outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$cfg_outside -max 2200 [get_ports -filter "direction == input" csr_*]
@@ -53,8 +58,10 @@ source constraints/crossings.sdc
 # The reset ports are asynchronous and reach only the first stages of the reset synchronizers while
 # scan_mode is low. A zero input delay gives those endpoints a clocked launch, so that the bounds
 # below are checked instead of being reported as unconstrained.
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+# Counted from the clock's mean arrival at the registers, as in shift mode, where scan_mode takes the
+# ports around the synchronizers to the registers themselves.
+set_input_delay 0 {*}$core_outside [get_ports core_rst_n]
+set_input_delay 0 {*}$cfg_outside [get_ports cfg_rst_n]
 
 set core_reset_first_stages [get_pins {u_core_reset.stage1*/D u_core_reset_cfg.stage1*/D}]
 # The core reset is asynchronous to both clocks and enters only synchronizer first stages

@@ -406,6 +406,9 @@ report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The gate clones load each gate's enable net with up to 20 enable pins over the gate's span, so
+# slew and capacitance are repaired ahead of timing
+repair_design
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_connect
