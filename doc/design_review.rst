@@ -189,3 +189,41 @@ flow that has not run yet.
        a trunk splits in eighths from a root at the pin, and early branches
        are padded with delay buffers.
      - ``scripts/clock_report.py`` after the clock tree stage
+   * - DR20
+     - Sign-off's proof of the placed netlist against the RTL (run r04,
+       ``signoff run --only rtl``) could not pair 1,237 register bits, and
+       1,678 of 14,142 registers' next states then differed. Synthesis had
+       merged the words of each register array into one wide word before
+       mapping it to flops, so that the flops of
+       ``u_crossbar.priority_mask`` were named as bits of one 256-bit word 0
+       instead of by their word and bit.
+     - high
+     - The synthesis script maps register arrays to flops word by word right
+       after elaboration, so that every flop keeps its word and bit. Run r05
+       was synthesized before the fix; the next synthesis carries it.
+     - ``signoff run --only rtl`` on the next synthesized netlist
+   * - DR21
+     - Sign-off's crossing check had never run on a netlist. On the r04
+       placement it found 3,675 crossings with no entry: the control
+       bridge's held address, write data and direction, read in the core
+       domain, and the read data held for the control domain.
+     - medium
+     - The sign-off configuration lists them as qualified by the bridge's
+       request and acknowledge synchronizers. Two register groups sample the
+       held data every cycle and use it a cycle later under a qualified
+       strobe; the check counts that as scheme other, which it takes on its
+       reason alone. That the bridge holds the data from request to
+       acknowledge rests on the bridge's code and is not asserted by the
+       bench.
+     - ``signoff run --only crossings``; the data's stability: none yet
+   * - DR22
+     - After the clock tree, every flop read a hold miss of up to 190 ps from
+       ``scan_en`` (r05's tree on the r04 placement: hold -273.8 ps at FF).
+       The flow's budget for the test controls counted from the clock pin,
+       while the tree puts about 230 ps before the registers, so hold repair
+       would have padded the scan-enable tree at every leaf.
+     - high
+     - The flow's test-control and reset budgets count from the clock's mean
+       arrival at the registers, as every other port's does and as shift
+       mode's do.
+     - the clock tree stage's hold report

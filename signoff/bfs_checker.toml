@@ -56,11 +56,28 @@ reason = "port resets, each sampled by a reset_sync in every domain that uses it
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "scan_mode routes the port resets around their synchronizers while chains shift"
+reason = "scan_mode routes the port resets around their synchronizers while chains shift; only core_rst_n also reaches the other domain, through the control domain's copy of its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request_level*", "u_bridge.ack_level*"]
 reason = "request and acknowledge levels of the control bridge's 4-phase handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["access_wdata*", "access_addr*"]
+to = ["csr_bitmap_write_data*", "u_regs.respond_addr*"]
+reason = "the bitmap write word's upper half and the read response's address sample the bridge's held write data and address every cycle; they are used only on the next cycle's write strobe and response, which the qualified entry below covers, and the bridge holds both from the request until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_addr*", "access_wdata*", "access_write"]
+reason = "the control bridge's held address, write data and direction, stable from the request until the acknowledge; the core domain reads them only under access_valid, set from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_read_data*"]
+to = ["u_bridge.read_data*"]
+reason = "read data that the core domain holds from the access's end; the control domain loads it only in the state that the acknowledge synchronizer enters"
