@@ -135,6 +135,15 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	@! grep -i "warn" $(LOGS)/6_gds.log | grep -iv "GDS_ALLOW_EMPTY\|fake" | head -5 | grep .
 	@mv $@.partial $@
 
+# HAND-OFF VIEWS
+# One session a corner for the timing models; the netlist, SPEF, DEF and GDS come from finish and gds
+.PHONY: views
+views: $(BUILD_DIR)/views/bfs_checker_ss.lib $(BUILD_DIR)/views/bfs_checker_ff.lib
+
+$(BUILD_DIR)/views/bfs_checker_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(CONSTRAINTS)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+	@grep "^views:" $(LOGS)/views_$*.log
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what it does not measure
 .PHONY: signoff own-checks
