@@ -13,6 +13,9 @@ set report_dir $build_dir/reports
 detailed_route -droute_end_iter 12 \
     -output_drc $report_dir/droute_drc.rpt -save_guide_updates -verbose 1
 
+# The routed wires are saved before fill, so that a later step's failure does not cost the routing
+write_checkpoint 6_3_unfilled
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and its library no diode, so this only reports
 check_antennas -report_file $report_dir/droute_antennas.rpt
