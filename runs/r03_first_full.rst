@@ -105,3 +105,21 @@ database, GDS, extraction or sign-off run. The next pass routes the frozen
 RTL of run r04 with the stage's own clock tree, with the global-route repair
 and the ECO stage in, and should start detailed routing early enough in a
 session to reach sign-off.
+
+Detailed routing, second attempt
+--------------------------------
+
+The next session routed the same global-route database again, with the
+stage's cap of twelve passes (commit 53812a7), on 6
+threads beside the clock tree and routing of run r05. The passes repeated
+the first attempt's markers exactly::
+
+    [INFO DRT-0195] Start 0th optimization iteration. -> 56850
+    [INFO DRT-0195] Start 3rd optimization iteration. -> 650
+    [INFO DRT-0195] Start 6th guides tiles iteration. -> 36
+    [INFO DRT-0195] Start 10th guides tiles iteration. -> 31
+    [INFO DRT-0195] Start 11th guides tiles iteration. -> 31
+
+It stood at 31 markers after pass 11 and was stopped in its last pass, since
+run r05 had reached the same stage on the frozen RTL and both routers at once
+took 38 GB of the 47. This run therefore still has no routed database.
