@@ -15,6 +15,13 @@ foreach lib [concat $slow_libs [macro_liberty_files]] {
 read_slang -D SYNTHESIS --top $design --ignore-assertions -j $threads {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Register arrays are mapped to flops word by word before synthesis can merge their words into one,
+# so that each flop keeps the RTL's word and bit, as the proof against the RTL names them
+yosys proc -norom
+memory_collect
+memory_map
+opt_clean
+
 synth -top $design -flatten -noabc -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -run fine:check

@@ -1,0 +1,111 @@
+r05: the frozen RTL routed, with the stage's own clock tree
+==========================================================
+
+The placement of run r04 (RTL b1bfaee) went on through the clock tree stage
+of commit 8adf47e, global routing without repair, and detailed routing, on 8
+threads for the tree and the first routing attempt and 14 for the second.
+The flow's settings of commit fae1c33 fix the outline that r04 computed, so
+r04's databases stood for that commit's placement unchanged.
+
+Clock tree
+----------
+
+The stage builds core_clk's tree by script (DR19) and hands only cfg_clk to
+the tree builder::
+
+    cts: 24 macro clock pins taken off the tree
+    cts: 91 clock gates resized to ICGx4_ASAP7_75t_L, 377 clones added
+    cts: 8008 free flops on 518 leaf buffers
+    cts: 24 macro leaf buffers, 1010 leaf drivers
+    cts: 2 branch levels below the root, 5 repeaters
+    cts: balance round 0, leaf drivers from 250.5 to 387.1 ps
+    cts: balance round 5, leaf drivers from 349.2 to 386.5 ps
+    cts: 1316 delay buffers
+
+The tree took 5 minutes. Straight after it, with placement parasitics and M5
+clock wires::
+
+    worst slack max -373.7
+    worst slack min -123.1
+
+A first attempt of this run read hold -273.8 ps at FF after the tree: the
+flow's budget for ``scan_en`` counted from the clock pin, so every flop missed
+hold by about the tree's latency. It was stopped in setup repair, the budgets
+of the test controls and resets now count from the clock's mean arrival
+(DR22), and the stage repairs slew and capacitance before timing, since the
+gate clones load each enable net with up to 20 pins. Repair then ran 45
+minutes::
+
+    [INFO RSZ-0045] Inserted 451 buffers, 2 to split loads.
+    [INFO RSZ-0051] Resized 739 instances: 149 up, 0 up match, 0 down, 590 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 4178 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6584 hold buffers.
+    worst slack max -95.3
+    worst slack min 5.8
+    tns max -1520.5
+    Design area 34038 um^2 46% utilization.
+
+Setup misses on 25 endpoints, the worst on the grant loop into the windows'
+held flags, as in r04 (-47.4 ps there with ideal clocks). The hold buffers
+(+1.4% of area) sit mostly on scan paths between flops of different leaf
+drivers; r03's tree builder and test-control budgets had needed 10,349.
+
+Global route
+------------
+
+Ten minutes, no overflow::
+
+    M2             1141588        465181           40.75%             0 /  0 /  0
+    M3             1482016        568947           38.39%             0 /  0 /  0
+    Total          7294331       1938569           26.58%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1353739 um
+
+With global-route parasitics and no repair, timing fell apart::
+
+    worst slack max -541.1
+    worst slack min -150.2
+    tns max -479843.0
+    tns min -54445.5
+
+The worst path launches from ``g_lane[2].u_lane.group_mask[0]`` with a clock
+latency of 605.9 ps and captures at 363.6 ps. The same path with placement
+parasitics, in a separate session on the same database, shows where the
+launch clock lost 223 ps: on the branch net that ``clkbuf_6`` drives to its
+eight loads, and on the first delay buffer behind it::
+
+    placement:     8   30.5   36.3   63.8  161.3 ^ clkbuf_6/Y (BUFx16f_ASAP7_75t_L)
+                   1    0.7   12.6   51.9  213.3 ^ clkdelay_40/Y (BUFx2_ASAP7_75t_L)
+    global route:  8   59.2   55.1  219.7  314.8 ^ clkbuf_6/Y (BUFx16f_ASAP7_75t_L)
+                   1    0.9   18.6  112.1  426.9 ^ clkdelay_40/Y (BUFx2_ASAP7_75t_L)
+
+The routed branch carries twice the estimated capacitance, and on a
+resistive branch of this length the delay grows with the square of the
+length. The tree was balanced on the placement estimate, so such a branch
+throws its whole subtree late. The launching flop also drives 35.5 fF at a
+slew of 462 ps, against 12.1 fF estimated. Repair was left to the ECO stage
+(``SKIP_GROUTE_REPAIR``), since repair at global route had taken over an hour
+in r03.
+
+Detailed routing
+----------------
+
+The first attempt (8 threads, 2 hours 8 minutes) ended with no violation::
+
+    [INFO DRT-0195] Start 0th optimization iteration. -> 51330
+    [INFO DRT-0195] Start 1st optimization iteration. -> 12323
+    [INFO DRT-0195] Start 2nd optimization iteration. -> 11350
+    [INFO DRT-0195] Start 3rd optimization iteration. -> 823
+    [INFO DRT-0195] Start 4th optimization iteration. -> 162
+    [INFO DRT-0195] Start 5th optimization iteration. -> 74
+    [INFO DRT-0195] Start 6th guides tiles iteration. -> 49
+    [INFO DRT-0195] Start 7th guides tiles iteration. -> 41
+    [INFO DRT-0195] Start 8th guides tiles iteration. -> 41
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+Filler placement then stopped the stage before it wrote its database: the
+fill list named only the LVT fillers. The list now has every threshold
+voltage's fillers, the stage saves the routed database before fill, and the
+routing was run again on 14 threads.
