@@ -33,7 +33,9 @@ rm -rf "$work"
 mkdir -p "$work"
 if [ -n "$netlist" ]; then
     [ -f "$netlist" ] || fail "no netlist $netlist"
-    python3 scripts/cell_models.py "$work/cells.v" >"$work/cell_models.log" 2>&1 \
+    # The clock tree stage resizes clock gates, so every gate size in the netlist gets the own model
+    gates=$(grep -oE "^[[:space:]]+ICG[A-Za-z0-9_]+" "$netlist" | sed "s/^[[:space:]]*//" | sort -u | tr '\n' ' ')
+    python3 scripts/cell_models.py "$work/cells.v" --gates ${gates:-ICGx1_ASAP7_75t_L} >"$work/cell_models.log" 2>&1 \
         || fail "$(tail -1 "$work/cell_models.log")"
     sources=("$work/cells.v" "$netlist")
 else
