@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from a committed RTL and flow. WNS and TNS are
 setup at SS, hold is the worst hold slack at FF, all in ps (TNS in ns), with
 5% OCV and 30 ps setup uncertainty, ideal clocks before the tree and propagated
-after it, at the last stage reached. Timing
+after it, at the last stage reached, from the flow's own report (r05: extracted
+parasitics of the final layout). Timing
 through the SRAM macros rests on their typical-only Liberty and is an
 estimate. Cells count everything in the synthesized netlist, macros included.
 
@@ -66,3 +67,15 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 106,054
      - 14,963
      - `r04_freeze_place.rst`
+   * - r05
+     - b1bfaee, 1e72a52
+     - final database and GDS, whole sign-off run (no ECO: ``SKIP_ECO``)
+     - +81.0
+     - 0.0
+     - -103.1
+     - 0
+     - 0 after pass 11 (router)
+     - 106,054
+     - 16,110
+     - `r05_routed.rst`
+

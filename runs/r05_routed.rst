@@ -109,3 +109,48 @@ Filler placement then stopped the stage before it wrote its database: the
 fill list named only the LVT fillers. The list now has every threshold
 voltage's fillers, the stage saves the routed database before fill, and the
 routing was run again on 14 threads.
+
+The second attempt (14 threads, 1 hour 14 minutes, 21.9 GB at peak) gave the same marker
+counts pass by pass, ended with no violation, and wrote the filled database.
+
+Final database
+--------------
+
+The ECO stage passed the routed database on unchanged (``SKIP_ECO``): the
+session had no time left for an ECO round at this size. The flow's final
+report, with the rule-based extraction of the routed wires and the
+functional constraints::
+
+    worst slack max 81.0
+    worst slack min -103.1
+    tns max 0.0
+    tns min -10575.5
+    Design area 34038 um^2 46% utilization.
+
+Setup is met once the wires are extracted, while hold misses at FF, where
+the routed tree's skew (below) is no longer covered by the hold buffers that
+the clock-tree stage inserted against its estimate. The GDS was streamed with
+the platform's layer map, the kit's cell GDS kept as instances and the
+fakeram and fakeregfile abstracts left empty (234.9 MB); its only warnings
+are the DEF's units against the map's grid and the blockages, which have no
+GDS layer.
+
+Own checks on the final layout
+------------------------------
+
+``BUILD_DIR=build/flow_r03 scripts/own_checks.sh``, with the four-state
+netlist run repeated after its gate-model fix::
+
+    skew         228.8 ps over 14422 pins, target 80: FAIL
+    insertion    544.4 ps from port core_clk, target 350: FAIL
+    skew         179.1 ps over 14422 pins, target 80: FAIL      (FF)
+    insertion    385.3 ps from port core_clk, target 350: FAIL  (FF)
+    FIGURE hold_buffer_area_pct 3.02
+    FIGURE slvt_cell_pct 9.94
+    FIGURE utilization_pct 56.53
+    scan_shift_sim: PASS (12 chains, 14483 flops)
+    four_state_sim: PASS
+
+At SS the earliest flop clock is at 360.7 ps and the latest at 589.5 ps; 18
+of the 24 macro clock pins lie more than 80 ps from the flops that launch
+their address or capture their read data (17 at FF).

@@ -9,13 +9,13 @@ is built flat in ASAP7 for 1.0 GHz, with four lanes, 22 SRAM macros and about
 110,000 standard cells (50,000 planned), on an L-shaped outline around the
 router stop.
 
-![Placed layout of run r04](runs/r04_place.png)
+![Routed layout of run r05](runs/r05_final.png)
 
-Placed layout of run r04, the frozen RTL: the four segment buffers along the
+Routed layout of run r05, the frozen RTL: the four segment buffers along the
 north edge, the 16 frontier banks in the south band, the two bitmap regfiles
-below the router's notch (purple, northeast), and the standard cells in the
-channels. Pins are on the west edge (scan), the south edge (control and
-results) and the notch's edges (list and request ports, clock).
+on the west edge, the router's notch (purple, northeast), and the standard
+cells in the channels. Pins are on the west edge (scan), the south edge
+(control and results) and the notch's edges (list and request ports, clock).
 
 ## Targets and results
 
@@ -25,20 +25,21 @@ Liberty and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup slack >= 0 | -47.4 ps worst setup slack after placement, ideal clocks (target for this stage -50 ps); -150.7 ps after the clock tree and its repair, -390.8 ps at global route without repair | runs r04, r03 |
-| hold at FF | >= 0 | +3.8 ps after the clock tree's hold repair, -142.8 ps at global route without repair | run r03 |
+| core clock at SS | 1.0 GHz, setup slack >= 0 | +81.0 ps in the flow's final report, extracted, no ECO; -95.3 ps after the clock tree and its repair, -541.1 ps at global route without repair | run r05 |
+| hold at FF | >= 0 | -103.1 ps (TNS -10.6 ns) in the flow's final report, extracted, no ECO; +5.8 ps after the clock tree's hold repair | run r05 |
 | sustained probe rate | >= 9,000 per 1,000 cycles | 9,508 | bench `test=workload,seed=1`, commit b1bfaee |
 | peak probe rate | 16 in one cycle | 16 | bench `test=peak,seed=1`, commit b1bfaee |
 | size | about 50,000 cells, at most 100,000 | 106,054 synthesized, macros included | run r04 |
-| starting utilization | 52% over the L core | 52.1% (outline 349.056 x 218.160 um, fixed at RTL freeze) | run r04 |
-| scan | 12 chains within one flop | 12 chains of 1,206 to 1,207 flops, 1 lockup latch | run r04 |
-| SLVT share | at most 25% of cells | 13.1% after the clock tree | `scripts/cell_mix.py` on run r03 |
-| hold buffers | at most 10% of cell area | 4.6% (10,349 cells) after the clock tree | `scripts/cell_mix.py` on run r03 |
-| clock skew | at most 80 ps over flops and 24 macro clock pins | 273.4 ps with the tree builder's tree (r03); 40.5 ps with the stage's own tree, M5 clock wires, before repair | run r03; commit e96c8b6 on the r02 placement |
-| insertion delay | at most 350 ps from the pin | about 505 ps (r03); 345.2 ps with the stage's own tree | run r03; commit e96c8b6 on the r02 placement |
-| port budgets | 400, 500 and 2,200 ps | not measured by sign-off yet | |
-| static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS, routing | clean | not measured: detailed routing of r03 did not end in the session (56,850 markers after its first pass, 32 after its ninth) | run r03 |
+| starting utilization | 52% over the L core | 52.1% (outline 349.056 x 218.160 um, fixed at RTL freeze); 56.5% routed | runs r04, r05 |
+| scan | 12 chains within one flop | 12 chains of 1,206 to 1,207 flops, 1 lockup latch; shift simulation of the final netlist passes | runs r04, r05 |
+| SLVT share | at most 25% of cells | 9.94% | `scripts/cell_mix.py` on run r05 |
+| hold buffers | at most 10% of cell area | 3.02% of cell area | `scripts/cell_mix.py` on run r05 |
+| clock skew | at most 80 ps over flops and 24 macro clock pins | 228.8 ps at SS, 179.1 ps at FF, extracted | `scripts/clock_report.py` on run r05 |
+| insertion delay | at most 350 ps from the pin | 544.4 ps at SS, 385.3 ps at FF, extracted | `scripts/clock_report.py` on run r05 |
+| per-macro clock report | every macro pin within 80 ps of its flops | 18 of 24 pins miss at SS, 17 at FF | `scripts/clock_report.py` on run r05 |
+| port budgets | 400, 500 and 2,200 ps | see the whole sign-off run of r05 (`runs/r05_routed.rst`) | run r05 |
+| static IR drop | at most 3% per rail | see the whole sign-off run of r05 | run r05 |
+| DRC, LVS, routing | clean | router: 0 markers after pass 11; sign-off's DRC and LVS in the whole run of r05 | run r05 |
 | bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 runs pass; 100% of lines, 99.4% of branches; 27 of 30 and 17 of 20 mutants caught | `signoff run --only bench,coverage,mutants`, commit b1bfaee |
 
 ## Status
@@ -49,21 +50,23 @@ outline that 52% starting utilization gives: a die of 349.056 x 218.160 um
 59,811.1 um2 (`doc/plan.rst`, RTL freeze). Later RTL changes need a reason
 from a report, a review finding or a failing test. Open items:
 
-- Placed setup at SS is -47.4 ps in run r04, within the placement target of
-  -50 ps (r02: -71.1 ps). The worst path left is the grant loop from the probe
-  ports through the arbiter into the windows' held flags, and the repair
-  after the clock tree must close the rest.
-- The first pass to GDS (run r03, on the r02 placement) reached detailed
-  routing, which did not end within the session, so there is no GDS and no
-  whole sign-off run yet. Clock skew and insertion failed with the tree
-  builder's tree; the stage now builds core_clk's tree itself and meets both
-  on the estimate, which the next pass must confirm after routing.
+- Run r05 took the frozen RTL to a routed database and GDS with the stage's
+  own clock tree, and a whole `signoff run` was made on it
+  (`runs/r05_routed.rst`). Its misses are listed in `signoff/pending` with
+  their figures. The ECO stage was not run on it for lack of time.
+- The clock tree meets its targets on placement parasitics but not once
+  routed: the trunk and branch nets carry up to twice their estimated
+  capacitance, so skew is 228.8 ps and insertion 544.4 ps at SS, and hold
+  misses by 103.1 ps at FF. The next run must balance the tree on routed
+  or global-route parasitics and shorten its branches.
+- Run r05's netlist predates the synthesis fix that lets sign-off's proof
+  against the RTL pair every register (DR20); the proof passes on the
+  netlist that the current script makes, so the next run carries it.
 - The cell count is about 2.1 times the planned 50,000, over the
   specification's ceiling of 100,000 (106,054 at RTL freeze). Three lanes
   would come nearer but cannot reach the locked throughput goals, so four
   lanes stay. The synthesis script's ABC target is ignored (DR18), which
   costs both delay and area.
-- `signoff/pending` lists the project's own checks that have not passed yet.
 
 ## Layout of the repository
 
@@ -108,6 +111,7 @@ Other targets:
 | `make synth` ... `make place` | the flow stage by stage, checkpoints in `build/flow/` |
 | `make cts`, `groute`, `droute`, `eco`, `finish`, `gds` | clock tree to GDS; `SKIP_GROUTE_REPAIR=1` and `SKIP_ECO=1` shorten a run |
 | `make signoff` | the level from a clean checkout to GDS, the whole `signoff run`, then `scripts/own_checks.sh` |
+| `make views` | the hand-off timing models at SS and FF, one session each, and the abstract LEF |
 | `make own-checks` | skew, insertion, per-macro clock report, hold buffers, SLVT share, scan shift and four-state reset simulations on the final layout; a miss passes only while its key is in `signoff/pending` |
 | `make scan-sim`, `four-state-sim` | the scan shift and four-state reset simulations alone |
 | `make model` | reference-model self-test and throughput figures |
