@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow from a committed RTL and flow. WNS and TNS are
 setup at SS, hold is the worst hold slack at FF, all in ps (TNS in ns), with
 5% OCV and 30 ps setup uncertainty, ideal clocks before the tree and propagated
-after it, at the last stage reached, from the flow's own report (r05: extracted
-parasitics of the final layout). Timing
+after it, at the last stage reached; for r05, sign-off's figures on the final layout
+(the flow's own final report read +81.0 and -103.1 there, and is not to be
+relied on). Timing
 through the SRAM macros rests on their typical-only Liberty and is an
 estimate. Cells count everything in the synthesized netlist, macros included.
 
@@ -70,9 +71,9 @@ estimate. Cells count everything in the synthesized netlist, macros included.
    * - r05
      - b1bfaee, 1e72a52
      - final database and GDS, whole sign-off run (no ECO: ``SKIP_ECO``)
-     - +81.0
-     - 0.0
-     - -103.1
+     - -588.8
+     - -494.8
+     - -153.1
      - 0
      - 0 after pass 11 (router)
      - 106,054

@@ -154,3 +154,30 @@ netlist run repeated after its gate-model fix::
 At SS the earliest flop clock is at 360.7 ps and the latest at 589.5 ps; 18
 of the 24 macro clock pins lie more than 80 ps from the flops that launch
 their address or capture their read data (17 at FF).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/bfs_checker.toml -D flow=build/flow_r03 -j 7 --record``
+on the final database and GDS, both modes, at SS, TT and FF. Its own lines
+for what failed, shortened::
+
+    FAIL  slack        27 of 36 items passed
+        fail setup/func/SS: -0.58883 ns (at least 0), g_lane[2].u_lane.group_mask[0]$_DFFE_PP_/QN
+             to g_lane[2].u_lane.u_window.shadow[2][1]$_DFFE_PP_/D; 3447 of 31959 endpoints miss, by 494.8 ns in all
+        fail output_setup/func/SS: -0.06307 ns (at least 0), req_data[63]$_DFFE_PP_/QN to req_data[2]
+        fail setup/func/TT: -0.17724 ns; 295 of 31959 endpoints miss
+        fail hold/func/FF: -0.15314 ns (at least 0), access_wdata[4]$_DFFE_PP_/QN to u_regs.low_hold[4]$_DFFE_PP_/D;
+             1195 of 31956 endpoints miss, by 51.96 ns in all
+        fail hold/shift/SS: -0.1597 ns; 575 of 31959 endpoints miss
+    FAIL  electrical   1 of 13 items passed
+        fail slew/func/SS: 1708 pins over; worst _134980_/D 0.7106 ns (at most 0.32)
+        fail capacitance/func/SS: 2 pins over; worst _106628_/Y 43.37 fF (at most 23.04)
+
+The worst setup path is the one that global route showed, launched late by
+the routed clock branch. The flow's own final report had read +81.0 ps and
+-103.1 ps on the same database; it is 670 ps off sign-off's setup figure and
+is not to be relied on until the difference is found. No repair has run on
+routed wires in this run, which is the likely source of the slew misses: the
+ECO stage, which repairs setup and hold on the extracted wires, was not run,
+and it does not yet repair slew or capacitance.

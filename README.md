@@ -25,8 +25,8 @@ Liberty and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup slack >= 0 | +81.0 ps in the flow's final report, extracted, no ECO; -95.3 ps after the clock tree and its repair, -541.1 ps at global route without repair | run r05 |
-| hold at FF | >= 0 | -103.1 ps (TNS -10.6 ns) in the flow's final report, extracted, no ECO; +5.8 ps after the clock tree's hold repair | run r05 |
+| core clock at SS | 1.0 GHz, setup slack >= 0 | -588.8 ps in sign-off (func, SS; 3,447 endpoints miss), no ECO; -95.3 ps after the clock tree and its repair | whole `signoff run` of run r05 |
+| hold at FF | >= 0 | -153.1 ps in sign-off (func and shift, FF; 1,195 endpoints miss), no ECO; +5.8 ps after the clock tree's hold repair | whole `signoff run` of run r05 |
 | sustained probe rate | >= 9,000 per 1,000 cycles | 9,508 | bench `test=workload,seed=1`, commit b1bfaee |
 | peak probe rate | 16 in one cycle | 16 | bench `test=peak,seed=1`, commit b1bfaee |
 | size | about 50,000 cells, at most 100,000 | 106,054 synthesized, macros included | run r04 |
