@@ -181,3 +181,17 @@ is not to be relied on until the difference is found. No repair has run on
 routed wires in this run, which is the likely source of the slew misses: the
 ECO stage, which repairs setup and hold on the extracted wires, was not run,
 and it does not yet repair slew or capacitance.
+
+The run ended after 79 minutes::
+
+    PASS  lvs, gatesim, equiv, crossings, structure, placement, parasitics, grid, corners,
+          exceptions, constrained, sdc, macros, power (153.5 mW), ir, routing, mutants, goals
+    FAIL  drc: 113 M6.W.2, 9 V8.S.1-2 and 36 V8.W.1 markers
+    FAIL  rtl: 1677 of 14142 registers unproved (netlist from before DR20's synthesis fix)
+    FAIL  clocks: port registers up to 132.9 ps from the mean arrival; clock slew 104.1 ps at TT
+    SIGNOFF FAIL bfs_checker (not signed off): 23 passed; failed: rtl, drc, slack, clocks, electrical
+
+Its figures are in runs/signoff.csv (--record). Every miss has a row in
+signoff/pending. The next run: synthesis with DR20's fix, the tree balanced
+on routed or global-route parasitics with shorter branches, repair of slew
+and timing on routed wires in the ECO stage, and the DRC markers traced.
