@@ -371,7 +371,14 @@ gives the outline that the flow now keeps fixed:
      - 52.1% (cells and macros over the L core)
 
 A later RTL change needs a reason from a report, a review finding or a
-failing test, and is recorded with it.
+failing test, and is recorded with it. One has been made since freeze:
+
+* The probe window's held-state update (DR37, run r09). Run r08's worst
+  setup path ran from a probe-port request through arbitration to another
+  lane's ``held_entry`` and missed with ideal clocks after placement. The
+  bank lookup now uses registered state only. The change is logic only and
+  was proven equivalent to the frozen window. The netlist grew to 111,562
+  cells; the outline stays as frozen.
 
 * North arm (x < 0.6 W, y > 0.55 H). The list ingress sits at the notch's west
   edge, where the list beats enter. The segment buffers stand in a row along

@@ -114,8 +114,10 @@ module probe_window #(
   // A bank is held when a port was refused in the last cycle, for that port's probe and its candidate.
   // Excluding every occupied port instead would leave no pick once a lane holds four banks.
   logic [15:0]        stall_bank [4];
-  logic [15:0]        held_bank_next;
-  logic [3:0]         group_held;
+  logic [3:0]         port_stalled;
+  logic [3:0]         entry_in_stall [ENTRIES];  // per port: the entry's bank is one that the port holds when refused
+  logic [3:0]         group_in_stall [4];
+  logic [3:0]         insert_in_stall [ENTRIES];
   logic [ENTRIES-1:0] held_entry;           // the entry's bank is held in this cycle
   logic [ENTRIES-1:0] held_entry_next;
   logic [ENTRIES-1:0] eligible;
@@ -124,22 +126,33 @@ module probe_window #(
 
   // The held state is looked up per entry ahead of the register, for the bank that the entry will
   // hold in the next cycle. The pick then starts from one flop per entry, not from a 16:1 select.
+  // The bank lookups use registered state only, so the late grant meets them in one AND-OR.
   always_comb begin
-    held_bank_next = '0;
     for (int k = 0; k < 4; k++) begin
       stall_bank[k] = probe_request[k];
       if (candidate_valid[k]) begin
         stall_bank[k] = stall_bank[k] | (16'd1 << candidate_id[k][9:6]);
       end
-      if (port_valid[k] && !port_grant[k]) begin
-        held_bank_next = held_bank_next | stall_bank[k];
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        entry_in_stall[i][k] = stall_bank[k][window_id[i][9:6]];
       end
     end
     for (int p = 0; p < 4; p++) begin
-      group_held[p] = held_bank_next[group_id[18*p + 6 +: 4]];
+      for (int k = 0; k < 4; k++) begin
+        group_in_stall[p][k] = stall_bank[k][group_id[18*p + 6 +: 4]];
+      end
     end
     for (int i = 0; i < ENTRIES; i++) begin
-      held_entry_next[i] = insert[i] ? group_held[insert_order[i]] : held_bank_next[window_id[i][9:6]];
+      insert_in_stall[i] = insert[i] ? group_in_stall[insert_order[i]] : entry_in_stall[i];
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      port_stalled[k] = port_valid[k] && !port_grant[k];
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_entry_next[i] = |(port_stalled & insert_in_stall[i]);
     end
   end
 
