@@ -407,9 +407,10 @@ detailed_placement
 # BALANCING
 # Arrivals come from global routes, since the placement estimate of run
 # r05's trunk read 39 ps of wire delay where extraction read 129, while its global route read 153.
-# A leaf driver's arrival is that of its latest sink, so that the leaf stage is balanced too. A
-# branch that is early against the target, a little below the latest sink, gets the delay that it
-# lacks as a chain of small buffers at its input. A larger cell gains at most 4 ps here, so late
+# A leaf driver's arrival is the midpoint of its earliest and latest sinks, since skew is taken over
+# every sink. On run r08 one leaf's flops spread over 35 ps and its earliest set the skew. A
+# branch that is early against the target, a little below the latest midpoint, gets the delay that
+# it lacks as a chain of small buffers at its input. A larger cell gains at most 4 ps here, so late
 # branches are not resized. Delay given to a branch counts for everything below it, and a few
 # rounds correct the estimate both ways.
 set_propagated_clock [all_clocks]
@@ -480,32 +481,43 @@ proc remove_delay {name} {
     $input connect $net
 }
 
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -global_routing
     array unset arrival
+    set sink_arrivals {}
     foreach item $leaf_drivers {
         set inst [[lindex $item 0] getInst]
         set output [clock_output $inst]
-        set latest_sink [list [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]]
+        set sinks {}
+        if {[llength [[$output getNet] getITerms]] <= 1} {
+            lappend sinks [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+        }
         foreach sink [[$output getNet] getITerms] {
             if {[$sink isInputSignal]} {
-                lappend latest_sink [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]
+                lappend sinks [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]
             }
         }
-        set arrival([$inst getName]) [tcl::mathfunc::max {*}$latest_sink]
+        set arrival([$inst getName]) [expr {([tcl::mathfunc::min {*}$sinks] + [tcl::mathfunc::max {*}$sinks]) / 2.0}]
+        lappend sink_arrivals {*}$sinks
     }
     set latest [latest_below [$root getName]]
     set sorted [lsort -real [lmap item $leaf_drivers {set arrival([[[lindex $item 0] getInst] getName])}]]
     if {$round == 0} {
         set target [expr {$latest - $clock_balance_margin}]
     }
-    puts [format "cts: balance round %d, sinks from %.1f to %.1f ps, target %.1f" \
-        $round [lindex $sorted 0] $latest $target]
+    puts [format "cts: balance round %d, sinks from %.1f to %.1f ps, leaf midpoints from %.1f to %.1f, target %.1f" \
+        $round [tcl::mathfunc::min {*}$sink_arrivals] [tcl::mathfunc::max {*}$sink_arrivals] \
+        [lindex $sorted 0] $latest $target]
     foreach item $leaf_drivers {
         set name [[[lindex $item 0] getInst] getName]
         if {$arrival($name) == $latest || $arrival($name) == [lindex $sorted 0]} {
             report_branch $name
         }
+    }
+
+    # The last round only measures, so that the tree that leaves the stage is the one reported
+    if {$round == $clock_balance_rounds} {
+        break
     }
 
     global_route -start_incremental
