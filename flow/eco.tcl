@@ -17,27 +17,15 @@ if {[info exists ::env(SKIP_ECO)]} {
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
-# Pins of every signal net, to find the nets that a repair touches
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
 # TIMING ON THE ROUTED WIRES
-# The placement estimate is chosen first, so that a net that repair changes is estimated with it,
-# while every other net keeps its extracted parasitics
 remove_fillers
+
+# A swap reports to the global router, which must hold routes for it: without them the first swap
+# crashed in the router's callback (signal 11, run r08's database). A global route gives it routes.
+# Its new guides go unused, since nothing is routed again.
+global_route
+
+# Swaps change no wire, so every net keeps its extracted parasitics
 estimate_parasitics -placement
 read_extracted_parasitics 6_4_eco_before
 report_worst_slack -max -digits 1
@@ -45,43 +33,67 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
 
 # REPAIR
-# Slew, capacitance and fanout first, since a slow edge on a routed wire also spoils the paths
-# through it. Nets that a repair changes are estimated from their incremental global routes.
-# Nets with the clock trunk's wide rule stay out of repair, since its undo cannot restore a net's
-# rule (ODB-0445)
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setDoNotTouch 1
-        lappend trunk_nets $net
-    }
+# Only threshold-voltage swaps. The three flavours of a cell share its footprint and pin shapes, so
+# the routed wires stay valid and nothing is rerouted. Buffering, cloning, pin swaps and buffer
+# removal would each change routed nets, and a database read from disk cannot be rerouted in part:
+# the incremental global route stopped with GRT-0703 (run r08), and fresh guides for every net made
+# the detailed router route the whole design again over the old wires (DR39).
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set before [net_pins]
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 0 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-detailed_placement
-foreach net $trunk_nets {
-    $net setDoNotTouch 0
-}
-set after [net_pins]
+# The kit's libraries carry no footprint attribute, so -match_cell_footprint still sized cells up
+# (run r08's database), and the move list alone still sized up and swapped pins in the last passes.
+# Slew repair inserts buffers and stays out.
+repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
 
-# The router keeps old wires on a net whose pins moved, so those wires go
-set changed 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+# Every change must keep the instance, its place and its footprint
+set swapped {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "eco: $name was added, which the routed wires do not reach"
+    }
+    set before [dict get $masters_before $name]
+    set after [[$inst getMaster] getName]
+    if {$before ne $after} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $before {} before_cell
+        regsub {_ASAP7_75t_(L|R|SL)$} $after {} after_cell
+        if {$before_cell ne $after_cell} {
+            error "eco: $name changed from $before to $after, another footprint"
         }
-        incr changed
+        lappend swapped $name
     }
 }
-puts "eco: $changed nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -droute_end_iter 12 \
-    -output_drc $report_dir/eco_drc.rpt -verbose 1
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "eco: instances were removed"
+}
+
+# A faster cell also shortens the hold paths through it. On run r08's database the swaps took hold
+# from -11.1 to -26.5 ps, so a swapped cell with a hold miss on any of its pins goes back.
+set reverted 0
+foreach name $swapped {
+    set worst_hold 1e30
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst_hold} {
+            set worst_hold $slack
+        }
+    }
+    if {$worst_hold < 0} {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+        incr reverted
+    }
+}
+puts "eco: [expr {[llength $swapped] - $reverted}] cells swapped to another threshold voltage\
+    ($reverted of [llength $swapped] taken back for hold), no net rerouted"
+
+estimate_parasitics -placement
+read_extracted_parasitics 6_4_eco_after
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_after.rpt
 
 # FILL
 filler_placement $fill_cells
