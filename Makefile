@@ -132,12 +132,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.partial.gds \
 		-rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
-	@# Expected: the DEF's 1000 units against the layer map's finer grid, the DEF's placement
-	@# blockages, which have no GDS layer, and wires whose end segments are shorter than their width,
-	@# which the reader draws as one path. Any other warning, a lost via say, fails the stage.
+	@# Expected: the DEF's 1000 units against the layer map's finer grid, and the DEF's placement
+	@# blockages, which have no GDS layer. Any other warning, a lost via say, fails the stage.
 	@! grep -i "warn" $(LOGS)/6_gds.log | grep -iv "GDS_ALLOW_EMPTY\|fake" \
-		| grep -v "DEF UNITS does not match reader DBU\|purpose 'BLK' - layer is ignored" \
-		| grep -v "Joining path (or parts of it) because of short-edged" | head -5 | grep .
+		| grep -v "DEF UNITS does not match reader DBU\|purpose 'BLK' - layer is ignored" | head -5 | grep .
 	@mv $(BUILD_DIR)/6_final.partial.gds $@
 
 # HAND-OFF VIEWS

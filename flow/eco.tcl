@@ -88,15 +88,32 @@ foreach name $swapped {
 }
 puts "eco: [expr {[llength $swapped] - $reverted}] cells swapped to another threshold voltage\
     ($reverted of [llength $swapped] taken back for hold), no net rerouted"
-
-estimate_parasitics -placement
-read_extracted_parasitics 6_4_eco_after
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_after.rpt
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_checkpoint 6_4_eco
+# APPLY TO THE ROUTED DATABASE
+# The global router's callback takes the wires off every net of a swapped cell (2,257 nets on run
+# r09's first ECO, which LVS found open). The swaps are therefore made again on a copy of the
+# routed database read on its own, which has no callbacks, and keeps its wires and fillers.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/6_3_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach name $swapped {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters_before $name]} {
+        [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+    }
+}
+set unrouted 0
+foreach net [$routed_block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+            && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "eco: $unrouted nets have no wires"
+}
+odb::write_db $routed $build_dir/6_4_eco.odb
