@@ -375,24 +375,40 @@ flow that has not run yet.
        flops on global routes. It misses even with ideal clocks after
        placement (-81.7 ps), and repair cannot shorten it further.
      - high
-     - Open. The path's logic depth is set by the RTL; a fix needs a change
-       to the window's entry update, which is frozen.
-     - run r08: -155.4 ps on global routes, 596 endpoints after repair
+     - After the grant, the held state took a 16:1 select per entry by the
+       entry's bank. The window now looks up, per entry and port, whether
+       the entry's bank is one that the port would hold, from registered
+       state only, and the grant meets that in one AND-OR. The change is
+       logic only: the old and new windows were proven equivalent with
+       Yosys (``equiv_make``, ``equiv_induct``, 2,315 of 2,315 cells), and
+       the proof failed on a copy with the grant term removed. The netlist
+       grows by about 5,600 cells.
+     - run r09: -11.0 ps after placement with ideal clocks (r08: -81.7)
    * - DR38
      - Run r08: one leaf buffer of 16 crossbar and probe-port flops came out
        60 ps early after balancing, although the last balancing round read
        every leaf driver at 337.5 ps or later. The last round's changes (20
        delay buffers added, 8 removed) are never measured again.
      - medium
-     - Open: a final measurement after the last round, and a round that
-       corrects it.
-     - none yet
+     - The last balancing round now only measures, and each leaf driver is
+       balanced on the midpoint of its earliest and latest sinks, since
+       skew is taken over every sink.
+     - run r09: every flop between 318.2 and 348.5 ps after the last round,
+       309.3 to 346.0 ps on the global-route stage's routes
    * - DR39
      - Run r08: the ECO stage stopped in its setup repair with GRT-0703 (no
        segment connects to a pin), since the incremental global route cannot
        follow the resizer's changes on a database loaded with detailed
        routes.
      - high
-     - Open: repair without the incremental global route, then reroute the
-       changed nets from fresh guides.
-     - none yet; run r08 was signed off without ECO
+     - On r08's routed database the incremental route failed again after a
+       full global route (GRT-0703, on a buffer removal), and fresh guides
+       for every net made the detailed router route the whole design again
+       over the old wires. The ECO stage now swaps threshold voltages only,
+       which changes no wire, and checks that every instance keeps its
+       footprint. Slew repair, which buffers, stays out. On r09's first ECO
+       the global router's callback took the wires off every net of a
+       swapped cell (2,257 nets open in sign-off's LVS), so the swaps are
+       made again on a copy of the routed database read on its own, and the
+       stage fails on a net without wires.
+     - run r09

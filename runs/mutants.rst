@@ -31,6 +31,26 @@ The bars are 26 of 30 and 14 of 20. One survivor is now caught. The other
 four change nothing that the interface specification defines, and no test
 written from it can catch them. The reasons follow, one mutant at a time.
 
+After the window change of commit a0e2643 (DR37) the draw moved with the
+text. On that commit, with the same bench, the run gave 100% of lines and
+99.4% of branches, every bench run passing, 28 of 30 and 17 of 20. The survivors are 20, 25, 96, 97
+and 105; mutant 25 is the former mutant 24 (the same expression, 13 lines
+lower), and mutant 20 is new.
+
+Mutant 20, held state never set
+-------------------------------
+
+``rtl/probe_window.sv:152`` is ``port_valid[k] && !port_grant[k]``, the
+refused port that holds its bank. Stuck at 0, no entry is ever held, so the
+pick may offer an entry of a bank that a refused port of the same lane still
+waits on. That candidate's port then requests the same bank as the refused
+one, and the bank's arbiter grants one of them per cycle. Every neighbor is
+still probed once and a hit still ends its vertex, so the outputs stay within
+the specification and only the probe rate can change. The bench has no
+figure for the rate of this mutant, since it was not run alone; a rate test
+tighter than the specification's 9,000 would be a test of the pick rule, not
+of the interface.
+
 Mutant 1, caught
 ----------------
 
