@@ -114,3 +114,14 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 105,923
      - 16,283
      - `r08_routed.rst`
+   * - r09
+     - a0e2643, 966f460 (8 threads to global route, 10 from detailed route on)
+     - routed, swap-only ECO, partial sign-off
+     - -128.0 (flow, extracted)
+     - -25.1
+     - -9.5 (flow, extracted)
+     - 0
+     - 2 after pass 12
+     - 111,562
+     - 16,757
+     - `r09_routed.rst`

@@ -6,12 +6,12 @@ fetches the vertex's in-neighbor list from the tile's router stop, probes the
 neighbors against the current frontier (256K source vertices in 16 SRAM banks)
 and reports the first neighbor found in the frontier as the vertex's parent. It
 is built flat in ASAP7 for 1.0 GHz, with four lanes, 22 SRAM macros and about
-106,000 standard cells, on an L-shaped outline around the
+112,000 standard cells, on an L-shaped outline around the
 router stop.
 
-![Routed layout of run r08](runs/r08_final.png)
+![Routed layout of run r09](runs/r09_final.png)
 
-Routed layout of run r08, the frozen RTL: the four segment buffers along the
+Routed layout of run r09 (RTL a0e2643, flow 966f460): the four segment buffers along the
 north edge, the 16 frontier banks in the south band, the two bitmap regfiles
 on the west edge, the router's notch (purple, northeast), and the standard
 cells in the channels. Pins are on the west edge (scan), the south edge
@@ -20,53 +20,53 @@ cells in the channels. Pins are on the west edge (scan), the south edge
 ## Targets and results
 
 Figures name the run or bench commit that made them. Runs are listed in
-`runs/index.rst` with the RTL and flow commits of each: r05 is b1bfaee with
-flow 1e72a52, and r08 is b1bfaee with flow 1e63726. Every timing figure rests on the SRAMs' typical-only Liberty and is
+`runs/index.rst` with the RTL and flow commits of each: r08 is b1bfaee with
+flow 1e63726, and r09 is a0e2643 with flow 966f460. Every timing figure rests on the SRAMs' typical-only Liberty and is
 an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup slack >= 0 | -173.5 ps in sign-off (func, SS; 479 endpoints miss), no ECO (r08); -588.8 ps in r05 | whole `signoff run` of run r08 |
-| hold at FF | >= 0 | -11.1 ps (func, 5 endpoints) and -13.5 ps (shift, 13 endpoints) in sign-off, no ECO | whole `signoff run` of run r08 |
-| sustained probe rate | >= 9,000 per 1,000 cycles | 9,508 | bench `test=workload,seed=1`, commit b1bfaee |
-| peak probe rate | 16 in one cycle | 16 | bench `test=peak,seed=1`, commit b1bfaee |
-| size | about 106,000 cells, at most 212,000 | 106,054 synthesized, macros included | run r04 |
-| starting utilization | 52% over the L core | 52.1% (outline 349.056 x 218.160 um, fixed at RTL freeze); 57.2% routed | runs r04, r08 |
-| scan | 12 chains within one flop | 12 chains of 1,206 to 1,207 flops, 1 lockup latch; shift simulation of the final netlist passes | runs r04, r08 |
-| SLVT share | at most 25% of cells | 12.56% | `scripts/cell_mix.py` on run r08 |
-| hold buffers | at most 10% of cell area | 2.34% of cell area | `scripts/cell_mix.py` on run r08 |
-| clock skew | at most 80 ps over flops and 24 macro clock pins | 93.9 ps at SS, 64.8 ps at FF, extracted | `scripts/clock_report.py` on run r08 |
-| insertion delay | at most 350 ps from the pin | 300.9 ps at SS, 193.3 ps at FF, extracted | `scripts/clock_report.py` on run r08 |
-| per-macro clock report | every macro pin within 80 ps of its flops | all 24 pins pass at SS and FF | `scripts/clock_report.py` on run r08 |
+| core clock at SS | 1.0 GHz, setup slack >= 0 | -128.0 ps (func, SS, flow on extracted parasitics, after the swap-only ECO) in r09; -173.5 ps in sign-off on r08 (no ECO) | run r09; whole `signoff run` of run r08 |
+| hold at FF | >= 0 | -9.5 ps (func, flow on extracted parasitics) in r09; -11.1 ps (func) and -13.5 ps (shift) in sign-off on r08 | runs r09, r08 |
+| sustained probe rate | >= 9,000 per 1,000 cycles | 9,508 | bench `test=workload,seed=1`, commit a0e2643 |
+| peak probe rate | 16 in one cycle | 16 | bench `test=peak,seed=1`, commit a0e2643 |
+| size | about 106,000 cells at freeze, at most 212,000 | 111,562 synthesized, macros included | run r09 |
+| starting utilization | 52% over the L core | 52.1% (outline 349.056 x 218.160 um, fixed at RTL freeze); 57.6% routed | runs r04, r09 |
+| scan | 12 chains within one flop | 12 chains of 1,206 to 1,207 flops, 1 lockup latch; shift simulation of the final netlist passes | run r09 |
+| SLVT share | at most 25% of cells | 11.32% | `scripts/cell_mix.py` on run r09 |
+| hold buffers | at most 10% of cell area | 2.65% of cell area | `scripts/cell_mix.py` on run r09 |
+| clock skew | at most 80 ps over flops and 24 macro clock pins | 45.2 ps at SS, 43.2 ps at FF, extracted | `scripts/clock_report.py` on run r09 |
+| insertion delay | at most 350 ps from the pin | 296.5 ps at SS, 190.0 ps at FF, extracted | `scripts/clock_report.py` on run r09 |
+| per-macro clock report | every macro pin within 80 ps of its flops | all 24 pins pass at SS and FF | `scripts/clock_report.py` on run r09 |
 | port budgets | 400, 500 and 2,200 ps | port-register skew passes in sign-off; clock slew misses at TT on 12 pins (112.4 ps, limit 60) | run r08 |
 | static IR drop | at most 3% per rail | passes in sign-off; power 155.0 mW, an estimate | run r08 |
-| DRC, LVS, routing | clean | router: 3 M3 spacing markers after pass 12; sign-off's sampled DRC and LVS pass | run r08 |
-| bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 runs pass from random SRAM contents; 100% of lines, 99.4% of branches; 29 of 30 and 17 of 20 mutants caught, the survivors explained in `runs/mutants.rst` | `signoff run --only bench,coverage,mutants` on RTL b1bfaee with the bench of commit 445f314 |
+| DRC, LVS, routing | clean | router: 2 M3 spacing markers after pass 12; sign-off's LVS passes on r09; sampled DRC passed on r08 | runs r09, r08 |
+| bench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | every run passes from random SRAM contents; 100% of lines, 99.4% of branches; 28 of 30 and 17 of 20 mutants caught, the survivors explained in `runs/mutants.rst` | `signoff run --only lock,design,bench,coverage,mutants` on RTL a0e2643 |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit b1bfaee, with the
+The design is not signed off. The RTL was frozen at commit b1bfaee, with the
 outline that 52% starting utilization gives: a die of 349.056 x 218.160 um
 (76,150.1 um2 bounding box, 62,242.8 um2 without the notch) and an L core of
-59,811.1 um2 (`doc/plan.rst`, RTL freeze). Later RTL changes need a reason
-from a report, a review finding or a failing test. Open items:
+59,811.1 um2 (`doc/plan.rst`, RTL freeze). One change has been made since, for
+a reason from run r08's timing: the probe window's held-state lookup (a0e2643,
+DR37), proven equivalent to the frozen window. Open items:
 
-- Run r08 (frozen RTL, flow 1e63726) is the last routed layout, with a whole
-  `signoff run` made without ECO (`runs/r08_routed.rst`): SIGNOFF FAIL. Its
-  misses stand in `signoff/pending`: setup -173.5 ps at SS, hold -11.1 and
-  -13.5 ps at FF, 175 slew pins at SS, clock slew at TT on 12 pins, 3 M3
-  spacing markers, skew 93.9 ps at SS, and the stale `runs/signoff.csv`.
-  Insertion, the per-macro clock report, IR drop, LVS, DRC and the netlist
-  proof pass. `size`, `equiv` and `gatesim` did not run, since the run's
-  build folder lacked the synthesized netlist.
-- The worst setup path (a probe-port request through the crossbar's
-  arbitration into another lane's window entry) misses with ideal clocks
-  after placement, so its logic depth in the RTL limits closure (DR37).
-- The ECO stage stopped with GRT-0703 on the routed database (DR39), so
-  nothing has yet repaired routed wires.
-- Keeping the tree's buffers out of repair (DR36) took global-route setup
-  from -142.6 to -120.1 ps on the same placement (run r08b, not routed).
-- The flow's timing agrees with sign-off: -173.5 ps in both on r08.
+- Run r09 (RTL a0e2643, flow 966f460) is the last routed layout
+  (`runs/r09_routed.rst`). The flow reads setup -128.0 ps at SS and hold
+  -9.5 ps at FF on extracted parasitics after the ECO, against -173.5 and
+  -11.1 ps in r08's sign-off. The worst path is still the grant loop, from a
+  probe-port request through arbitration into another lane's window.
+- Skew (45.2 ps at SS), insertion, the per-macro clock report, hold buffers,
+  SLVT share, scan shift and the four-state simulations pass on r09, as does
+  sign-off's LVS. A whole `signoff run` of r09 was not made: the first one was
+  stopped when LVS found nets that the first ECO had left without wires (DR39),
+  and only part of it ran again.
+- The ECO stage swaps threshold voltages only, since partial rerouting of a
+  database read from disk does not work with this router (DR39). It cannot
+  repair the routed slew misses (391 pins in the flow's report).
+- Every miss stands in `signoff/pending` with its figure, and
+  `runs/signoff.csv` still holds r05's figures.
 
 ## Layout of the repository
 
