@@ -196,11 +196,15 @@ $(HANDOFF)/bfs_checker.gds: $(BUILD_DIR)/6_final.gds
 	@mv $@.partial $@
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks of what it does not measure
+# The whole sign-off run on the final layout, then the project's own checks of what it does not measure.
+# The own checks run even when sign-off fails, and either failure fails the target.
+SIGNOFF_CORES ?= $(NUM_THREADS)
 .PHONY: signoff own-checks
 signoff: $(BUILD_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full
-	$(MAKE) own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 own-checks: $(BUILD_DIR)/6_final.odb
 	scripts/own_checks.sh
