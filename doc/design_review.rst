@@ -412,3 +412,15 @@ flow that has not run yet.
        made again on a copy of the routed database read on its own, and the
        stage fails on a net without wires.
      - run r09
+   * - DR40
+     - Run r09's sign-off: 2,636 supply pins on no net (grid), and no IR
+       drop (the current of 1,318 cells cannot be counted). The tree stage
+       marks its cells do-not-touch before its last ``global_connect``, which
+       passes over such cells, so the balancing's delay buffers never reached
+       VDD and VSS.
+     - high
+     - The finish stage releases every cell for one more connect and fails on
+       a supply pin left on no net. The tree stage is left as it is, so that
+       the release run keeps its earlier stages.
+     - finish stage on r09's ECO database: 1,994 cells connected, no loose
+       pin; the release run's sign-off

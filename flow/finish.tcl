@@ -8,6 +8,35 @@ source flow/wire_rc.tcl
 
 set report_dir $build_dir/reports
 
+# SUPPLY PINS
+# global_connect passes over cells marked do-not-touch, and the tree stage marks its delay buffers
+# before its last connect: on run r09, 1,318 of them kept their supply pins off VDD and VSS, which
+# sign-off's grid and IR-drop checks found. Every cell is released for one more connect here.
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+if {$loose > 0} {
+    error "finish: $loose supply pins are on no net"
+}
+puts "finish: [llength $kept] do-not-touch cells, every supply pin on its net"
+
 # OUTPUTS
 write_checkpoint 6_final
 write_def $build_dir/6_final.def

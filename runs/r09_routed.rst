@@ -127,17 +127,45 @@ Sign-off
 --------
 
 The whole ``signoff run`` on r09's first ECO was stopped once LVS had found
-the open nets; its results up to then stand for the final netlist, which is
-identical (``size``, ``design``, ``bench``, ``structure``, ``coverage``,
-``equiv``, ``placement`` and ``gatesim`` passed). On the final layout only
-part of sign-off was run (11 cores, ``--only slack,electrical,clocks,lvs,routing``)::
+the open nets. After the fix, one whole run was made on the final layout (8
+cores, ``--record``, 80 minutes)::
 
-    PASS  lvs          7 of 7 items passed, 287 s
+    FAIL  grid         pins: 2636 supply pins are on no net of their kind (global_connect ties cells that were added late): clkdelay_148/VDD, ...
+    ERROR ir           run: the current of clkdelay_148, clkdelay_143, clkdelay_147 and 1315 more cannot be counted, since their supply pins are on no supply net
+    OPEN  routing      rules/Metal_Spacing/M3: 2 ... VSS and net18092 at 80.433 36.696 um, VSS and net18092 at 80.469 38.856 um
+    OPEN  slack        setup/func/SS: -0.12798 ns ... g_lane[2].u_lane.port_request[9]$_SDFFE_PP0P_/QN to g_lane[0].u_lane.u_window.window_valid[3]$_SDFF_PP0_/D; 594 of 32310 endpoints miss, by 25.14 ns in all
+    OPEN  slack        hold/func/FF: -0.009489 ns ... scan_lockup_0/Q to g_lane[0].u_lane.u_window.shadow[8][0]$_DFFE_PP_/SI; 2 of 32267 endpoints miss
+    OPEN  slack        hold/shift/FF: -0.003851 ns ... access_addr[7]$_DFFE_PP_/QN to u_regs.respond_addr[7]$_DFF_P_/D; 4 of 32310 endpoints miss
+    OPEN  electrical   slew/func/SS: 377 pins over; worst _196788_/C 0.3966 ns (at most 0.32)
+    FAIL  clocks       pending/*: nothing fails under the pending row bfs_checker:clocks: remove the row
+    FAIL  record       pending/*: nothing fails under the pending row bfs_checker:record: remove the row
 
-``slack``, ``electrical``, ``clocks`` and ``routing`` had not finished when
-this record was written (21 minutes after the start), so r09 has no sign-off
-timing figure; the flow's extracted figures above stand in for it. The early
-sign-off on r09's placed database passed (``signoff run --early``).
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, power (154.8 mW,
+an estimate), drc, lvs, corners, parasitics, sdc, constrained, exceptions and
+goals. Sign-off's timing agrees with the flow's extracted report to 0.1 ps on
+the worst setup and hold paths. Clock slew at TT now passes (41.6 ps, limit
+60), as does the skew at the port registers (20.0 ps at SS, limit 50), so
+``bfs_checker:clocks`` and ``bfs_checker:record`` left ``signoff/pending``.
+
+The grid failure is new. The tree stage marks its cells do-not-touch before
+its last ``global_connect``, which passes over such cells, so the 1,318 delay
+buffers added by balancing kept their supply pins off VDD and VSS through
+every later stage (the same query finds 2,636 loose pins in r09's tree,
+global-route, route and ECO databases). The finish stage now releases every
+cell for one more connect and fails on a supply pin left on no net. On r09's
+ECO database it connected all 1,994 do-not-touch cells and left no loose pin,
+with the same timing (-128.0 and -9.5 ps).
+
+The grant loop misses on both of its halves, so no single register can be
+clocked later to close it. On r09's extracted parasitics the worst paths into
+the probe-port registers (port_request, port_row, port_bit) miss by 86 to
+121 ps, those into ``window_valid`` by 128 ps, and those out of the crossbar's
+priority masks into the windows' held entries by 88 ps. The lanes' port
+registers sit around x = 128 um (lanes 0 and 1) and x = 235 um (lanes 2 and
+3), and the arbiters' flops around x = 214 um, so the loop carries about
+200 um of wire each way. Launch and capture clocks differ by 63 ps with OCV
+(326.6 against 263.9 ps), of which CRPR gives back 11.5 ps.
 
 The project's own checks (``scripts/own_checks.sh`` on ``build/r09``) pass:
 
@@ -181,9 +209,5 @@ The project's own checks (``scripts/own_checks.sh`` on ``build/r09``) pass:
 
 Run r09's final layout (``flow/picture.tcl`` on ``6_final``).
 
-Not run: ``make signoff`` from a clean checkout, and on the final layout the
-sign-off items other than the five above (IR drop, power, DRC, crossings,
-parasitics, corners and the rest stand from run r08 or the stopped run).
-``runs/signoff.csv`` was not rewritten, since no whole run finished with
-``--record``. The routed slew misses are not repaired, since the ECO stage no
-longer buffers.
+Not run on r09: ``make signoff`` from a clean checkout. The routed slew misses
+are not repaired, since the ECO stage no longer buffers.
