@@ -199,13 +199,13 @@ balance its own sinks against the block's.
 Insertion is counted from the ``core_clk`` pin, and skew over every flop and
 the 24 macro clock pins, by ``scripts/clock_report.py`` (``make own-checks``).
 The targets are 350 ps of insertion and 80 ps of skew. On the extracted
-parasitics of run r08 (routed, no ECO), insertion was 300.9 ps at SS and
-193.3 ps at FF, and skew 93.9 ps at SS and 64.8 ps at FF, over 14,422 flop and
-macro clock pins. The earliest sinks at SS are one leaf buffer's crossbar
-flops (252.3 ps), and the latest a control register (346.2 ps). Every macro
-clock pin was within 80 ps of the flops that launch its address and capture
-its read data, at both corners. The macros' clock-pin latency comes from
-their typical-only models, so every such figure is an estimate.
+parasitics of run r10 (release 1.0), insertion was 296.5 ps at SS and
+190.0 ps at FF, and skew 45.2 ps at SS and 43.2 ps at FF, over every flop
+and the 24 macro clock pins. Every macro clock pin was within 80 ps of the
+flops that launch its address and capture its read data, at both corners.
+The mean arrival at the core port registers was 292.3 ps at SS, and every
+port register was within 20.0 ps of it. The macros' clock-pin latency comes
+from their typical-only models, so every such figure is an estimate.
 
 Timing at the boundary
 ----------------------
@@ -271,7 +271,7 @@ Scan chains
 -----------
 
 The block has 12 scan chains, ``scan_in[k]`` to ``scan_out[k]``, stitched by
-location after placement. Runs r04 and r05 gave 14,483 scan flops in chains of
+location after placement. Runs r04 to r10 gave 14,483 scan flops in chains of
 1,206 to 1,207 flops, with one lockup latch. The ``cfg_clk`` flops come first
 in the chain order, so only one chain passes from ``cfg_clk`` to ``core_clk``
 flops, and a negative-level latch (``DLLx1``) on ``cfg_clk`` holds the data
@@ -298,20 +298,19 @@ synchronous pair.
 What was not checked
 --------------------
 
-- The hand-off views have been built from run r08's routed database before
-  the ECO stage, not yet from a final one. There the constraints of both modes read
-  back into OpenSTA with the netlist and the SPEF, without the sign-off
-  script, and the abstract read back into OpenROAD as the L. On a placed
-  database the target stops at the parasitics, as it must, since the
-  extraction is empty.
+- The hand-off views were built by ``make handoff`` from run r10's final
+  layout, in the clone that made it: all nine were written. Each mode's SDC
+  was written by OpenSTA after it had read the netlist, both SPEF files and
+  the mode's constraints, but the written files were not read back in this
+  run, and the abstract was not read back into OpenROAD.
 - The timing models have not been compared with the block's flat timing, and
   the hand-off constraints have not been read by sign-off.
-- Static IR drop and power were measured by sign-off on run r08 before ECO
-  only: 1.70% on VDD (11.9 mV) and 2.74% on VSS (19.2 mV) against 3%, with
-  ideal supplies at the 32 M9 pin shapes of each rail, and 155.0 mW at TT on
-  the workload run, of which 123.5 mW is the macros' stated power. Both are
-  estimates, since the SRAMs carry only typical Liberty and the stated
-  powers. The tile's own drop adds to the block's.
+- Static IR drop and power were measured by sign-off on run r10: 1.42% on VDD (9.9 mV) and 1.78% on VSS (12.4 mV)
+  against 3%, with ideal supplies at the M9 pin shapes of each rail,
+  and 154.8 mW at TT on the workload run, of which 123.5 mW is the
+  macros' stated power. Both are estimates, since the SRAMs carry only
+  typical Liberty and the stated powers. The tile's own drop adds to the
+  block's.
 - The GDS holds no SRAM layout, so no layout check sees inside the macros.
 - The chain order is written to the build's reports at placement and is not a
   hand-off view, and no test patterns are generated.

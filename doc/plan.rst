@@ -228,8 +228,12 @@ cycle from a registered enable, so ``list_data`` goes straight into flops and
 ``list_valid`` reaches only the count, pointer and ready logic.
 
 The arbiters form one block in the middle of the north arm's south strip, over
-the banks, with the windows and probe ports along the same strip. That keeps
-both stage-2 paths within the distances above.
+the banks, with the windows and probe ports along the same strip. As placed
+in runs r08 to r10, the strip is not kept: the port registers of lanes 0 and 1
+sit around x = 128 um and those of lanes 2 and 3 around x = 235 um, with the
+arbiters' flops around x = 214 um, so the grant loop carries about 200 um of
+wire each way and misses at SS by about 130 ps on the extracted routes
+(``runs/r09_routed.rst``).
 
 Port budgets count from the mean clock arrival at the port registers. List
 in and request out abut the router and have 400 ps each, result out crosses
@@ -265,13 +269,15 @@ The tree is balanced on global routes of the whole design, not on the
 placement estimate. On run r05 the placement estimate of the trunk read 39 ps
 of wire delay where extraction read 129 ps and the global route 153 ps, and a
 branch routed at twice its estimated capacitance threw its subtree 223 ps late.
-A leaf driver's arrival is that of its latest sink, macro clock pins included,
-so the leaf stage is balanced with the rest and each macro pin stays with the
-flops that launch its address and capture its read data. The target is 10 ps
-below the latest sink, and six rounds of global routing and timing give every
-early branch the delay that it lacks as a chain of BUFx2 at its input. A
-larger cell would gain at most 4 ps on a late branch at these loads, so late
-branches are not resized. Chains sit at their branch's input and route on the
+A leaf driver's arrival is the midpoint of its earliest and latest sinks,
+macro clock pins included, so the leaf stage is balanced with the rest and
+each macro pin stays with the flops that launch its address and capture its
+read data (DR38). The target is 10 ps below the latest midpoint, and six
+rounds of global routing and timing give every early branch the delay that it
+lacks as a chain of BUFx2 at its input. A seventh round only measures, so the
+tree that leaves the stage is the one reported. A larger cell would gain at
+most 4 ps on a late branch at these loads, so late branches are not resized.
+Chains sit at their branch's input and route on the
 signal layers. Flops, clock buffers and clock gates are LVT.
 
 .. list-table:: Insertion budget, slow corner
@@ -487,11 +493,16 @@ checkpoint, driven by make. Synthesis maps flops and clock cells to LVT, keeps
 
 A stage reruns when the content of its inputs changes. The clock tree stage
 builds core_clk's tree itself, as described under Clocks and resets, and the
-tree builder builds only ``cfg_clk``. The clock tree stage repairs only slew
-and capacitance. Setup and hold are repaired at global route, where the
-estimate of the clock nets holds, and again in the ECO stage on the extracted
-parasitics of the routed layout, after slew, capacitance and fanout. Signals
-route on M2 to M7, and the clock's root, tap and upper branch nets on M6 and
+tree builder builds only ``cfg_clk``. After balancing, the clock tree stage
+repairs slew and capacitance and the worst setup paths on the placement
+estimate, with the tree's cells kept out of repair. Setup and hold are
+repaired at global route, where the estimate of the clock nets holds. The ECO
+stage reads the extracted parasitics of the routed layout and only swaps
+threshold voltages, since the three flavours of a cell share its footprint and
+no wire changes (DR39). It cannot buffer, so routed slew misses stay. The
+finish stage connects the supply pins of every cell, including those marked
+do-not-touch, which ``global_connect`` passes over (DR40). Signals route on M2
+to M7, and the clock's root, tap and upper branch nets on M6 and
 M7. The kit has no antenna rules and no diode cell, so
 antennas are only checked. The flow reads ``constraints/flow.sdc``, which
 leaves ``scan_en`` and ``scan_mode`` free with hold checks only, so that

@@ -125,3 +125,25 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 111,562
      - 16,757
      - `r09_routed.rst`
+   * - r10
+     - a0e2643, 9999a84 (``make signoff`` from a clean checkout, 8 threads, release 1.0)
+     - final database and GDS, whole sign-off run
+     - -128.0 (sign-off)
+     - -25.1
+     - -9.5 func, -3.9 shift (sign-off)
+     - 0
+     - 2 after pass 12
+     - 111,540
+     - 16,529
+     - `r10_release.rst`
+   * - r11
+     - a0e2643, 9999a84 with 90 ps setup uncertainty at placement (4 threads, from r09's scan database)
+     - global route
+     - -50.3 (global route, after repair)
+     - -3.4
+     - -2.1 (global route)
+     - 0
+     - not routed
+     - 111,562
+     - not read
+     - `r11_place_margin.rst`
