@@ -420,7 +420,17 @@ flow that has not run yet.
        VDD and VSS.
      - high
      - The finish stage releases every cell for one more connect and fails on
-       a supply pin left on no net. The tree stage is left as it is, so that
-       the release run keeps its earlier stages.
+       a supply pin left on no net. After the release, the tree stage also
+       connects before it marks its cells.
      - finish stage on r09's ECO database: 1,994 cells connected, no loose
        pin; the release run's sign-off
+   * - DR41
+     - Run r09: setup went from -11.0 ps after placement with ideal clocks to
+       -128.0 ps on the extracted routes. Placement and its repair took the
+       grant loop to be met, and about 50 ps of the loss is the loop's clock
+       (skew between the lanes' leaves, with 5% OCV), which they cannot see.
+     - high
+     - Placement reads the core clock's setup uncertainty as 90 ps instead
+       of 30, and the later stages read 30 again.
+     - run r11 to global route: -50.3 ps against r09's -90.7, TNS -3.4
+       against -20.6 ns; not yet routed

@@ -564,6 +564,8 @@ puts "cts: [llength [concat {*}[dict values $chains]]] delay buffers"
 # leaf drivers spread from 328-368 ps to 300-365 ps on global routes. The tree's buffers keep
 # their masters. Clock gates stay open to repair, which must buffer their enable and scan-enable
 # nets (RSZ-3006 on a gate that it may not touch).
+# global_connect passes over do-not-touch cells, so the delay buffers reach VDD and VSS first (DR40)
+global_connect
 set kept 0
 foreach inst [$block getInsts] {
     if {[regexp {^clk(root|buf|rep|leaf|delay)_} [$inst getName]]} {
@@ -578,7 +580,6 @@ foreach net [$block getNets] {
 }
 puts "cts: $kept tree cells kept out of repair"
 
-global_connect
 detailed_placement
 write_checkpoint 6_1_tree
 if {[info exists ::env(STOP_AFTER_TREE)]} {

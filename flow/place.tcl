@@ -4,6 +4,10 @@ read_checkpoint 4_scan
 set_thread_count $threads
 read_sdc constraints/flow.sdc
 source flow/wire_rc.tcl
+# Placement and its repair see the core clock's setup uncertainty raised by what the tree and the
+# routes took on run r09 (60 ps of the 117 ps lost after placement). The later stages read the
+# specification's 30 ps again.
+set_clock_uncertainty -setup 90 [get_clocks core_clk]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 

@@ -18,14 +18,18 @@ results) and the notch's edges (list and request ports, clock).
 
 ## Release 1.0
 
-Release 1.0 is the design at commit 9999a84 (RTL a0e2643), as built and
-checked by run r10: `make signoff` on a clean clone with an empty `build/`,
+Release 1.0 (tag `release-1.0`, commit 961f855) is the design at commit
+9999a84 (RTL a0e2643), as built and checked by run r10: `make signoff` on a clean clone with an empty `build/`,
 8 threads for every stage and 8 cores for sign-off (`runs/r10_release.rst`).
 The design is **not signed off**. Sign-off gives SIGNOFF OPEN (24 checks passed; routing, slack and electrical open), with setup,
 slew and two router markers open, as listed below. Setup and slew have each missed
 in three routed runs (r05, r08, r09), so the release is made from the best
 routed database with them open. The two router markers have had no work
 beyond the router's own passes.
+
+Since the release, placement reads 60 ps more setup uncertainty on the core
+clock (DR41, run r11 to global route) and the clock tree stage connects its
+delay buffers' supply pins itself (DR40). No routed run has used them yet.
 
 ## Targets and results
 
