@@ -35,3 +35,11 @@ set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 source constraints/crossings.sdc
+
+# CONTROL BRIDGE HELD WORDS
+# Every scan flop takes its SI during shift, so the held words' paths into the other domain's D
+# pins capture nothing. They get no hold check here, as in functional mode.
+set held_words [get_pins {access_addr*/CLK access_wdata*/CLK access_write*/CLK}]
+set_false_path -hold -from $held_words -to [get_clocks core_clk]
+set held_read_data [get_pins u_bridge.core_read_data*/CLK]
+set_false_path -hold -from $held_read_data -to [get_clocks cfg_clk]

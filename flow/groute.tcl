@@ -32,7 +32,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $electrical_margin_percent -cap_margin $electrical_margin_percent
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 

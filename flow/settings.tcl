@@ -92,8 +92,12 @@ set place_density 0.62
 set timing_reweight_overflow {30}
 
 # TIMING REPAIR
-set hold_margin_ps 10
+# Sign-off on run r10 read a macro data input 0.9 ps short of hold at FF after repair to 10 ps
+set hold_margin_ps 15
 set hold_buffer_percent 20
+# Extraction gave the worst slew pins of run r10 up to 24% more slew than the global-route
+# estimate that repair passed, so repair on that estimate aims 20% under the limits
+set electrical_margin_percent 20
 
 # ROUTING
 # A quarter of each layer's tracks is held back, as the platform does
