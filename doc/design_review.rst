@@ -434,3 +434,16 @@ flow that has not run yet.
        of 30, and the later stages read 30 again.
      - run r11 to global route: -50.3 ps against r09's -90.7, TNS -3.4
        against -20.6 ns; not yet routed
+   * - DR42
+     - Run r10's sign-off: hold misses in paths that carry nothing in their
+       mode. A lockup latch's SI path into a ``core_clk`` flop in functional
+       mode (-9.5 ps, timed from ``cfg_clk``'s falling edge) and the control
+       bridge's held address into ``u_regs`` in shift mode (-3.9 ps). One
+       segment-buffer data input missed by 0.9 ps at FF, and 377 pins missed
+       the slew limit at SS after repair to the global route's estimate.
+     - medium
+     - Functional mode has a false path from the lockup latches (``scan_en``
+       is 0 there), and shift mode drops hold on the held words, as the
+       functional mode does. Global-route repair aims 15 ps over hold and 20%
+       under the slew and capacitance limits.
+     - run r12

@@ -7,10 +7,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report_dir $build_dir/reports
 
 # DETAILED ROUTE
-# The router's passes fall to a few minutes each once the markers are down to a few dozen, and a
-# full-size run stood at 31 markers after nine passes with the count hardly moving: twelve passes
-# end it, and what is left stays in the DRC report and goes to the ECO stage and sign-off
-detailed_route -droute_end_iter 12 \
+# The router stops by itself at zero markers. On run r09 the twelfth pass left 2 markers, which
+# sign-off found too, and the passes from the tenth on took 1 to 34 seconds, so it gets up to 32.
+# What is left stays in the DRC report and goes to the ECO stage and sign-off.
+detailed_route -droute_end_iter 32 \
     -output_drc $report_dir/droute_drc.rpt -save_guide_updates -verbose 1
 
 # The routed wires are saved before fill, so that a later step's failure does not cost the routing
