@@ -17,8 +17,15 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density \
-    -timing_driven_net_reweight_overflow $timing_reweight_overflow
+# A run that stops here (STOP_AFTER_GLOBAL) feeds only the checks of constraints, macros, supplies
+# and scan, which do not read the timing weights. It places by wirelength alone, in about a minute
+# against 25 for the timing-driven placement.
+if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
+    global_placement -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density \
+        -timing_driven_net_reweight_overflow $timing_reweight_overflow
+}
 
 # SCAN CHAINS
 # Clock domain of a pin: the clock port found by walking back through buffers and clock gates
