@@ -74,11 +74,13 @@ set_false_path -hold -from $held_read_data -to [get_clocks cfg_clk]
 # SCAN LOCKUP LATCHES
 # A lockup latch drives only the SI pin of the core_clk flop after it. Functional mode holds
 # scan_en low, so that pin is never selected, and the latch's cfg_clk launch is asynchronous to
-# core_clk here. Shift mode times the path with both clocks from one edge. The latches are made
-# at placement, so the netlist before it has none.
+# core_clk here. The path is bounded to one core period without clock latency, like the other
+# crossings, and gets no hold check. Shift mode times it with both clocks from one edge. The
+# latches are made at placement, so the netlist before it has none.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_false_path -from $lockup_latches -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency 1000 -from $lockup_latches -to [get_clocks core_clk]
+    set_false_path -hold -from $lockup_latches -to [get_clocks core_clk]
 }
 
 # RESETS
