@@ -147,3 +147,14 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 111,562
      - not read
      - `r11_place_margin.rst`
+   * - r13
+     - a0e2643, 1077b05 with the grant loop's flops held at global placement (4 threads, from r09's scan database; three variants)
+     - repair after global placement, stopped
+     - -164.5 at best, with 90 ps uncertainty (r11: -57.3)
+     - -107.1
+     - not read
+     - not routed
+     - not routed
+     - 111,562
+     - not read
+     - `r13_probe_cluster.rst`
