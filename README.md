@@ -129,12 +129,12 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 the self-tests of the project's own scripts.
 
 The sign-off of the RTL, the flow with its early sign-off, and the self-tests
-run side by side, and a failure in any of them fails the run. CI on the
-landing of commit b392908 passed in 50.6 minutes (3,036 s) on this machine,
-against an aim of 20 minutes. Most of the time is the flow's chain of stages,
-which runs mostly on one thread: in an earlier dry run, 7.6 minutes of
-synthesis and 31 of global placement, 25 of them in the timing-driven
-rebuffering.
+run side by side, and a failure in any of them fails the run. CI stops the
+flow after global placement, which it runs by wirelength alone (about a
+minute), since none of its checks reads the timing weights that took 25 of
+the 31 minutes of the timing-driven placement. `.ci/run` on a clean clone of
+commit 9b2c5df, with an empty `HOME`, passed in 14.2 minutes (849 s) on 7 of
+the machine's 15 cores, while a flow run used the other 8.
 
 Other targets:
 
