@@ -491,12 +491,19 @@ checkpoint, driven by make. Synthesis maps flops and clock cells to LVT, keeps
      - ``finish.tcl``, ``make gds``
      - ``6_final.*``
 
-A stage reruns when the content of its inputs changes. The clock tree stage
-builds core_clk's tree itself, as described under Clocks and resets, and the
-tree builder builds only ``cfg_clk``. After balancing, the clock tree stage
-repairs slew and capacitance and the worst setup paths on the placement
-estimate, with the tree's cells kept out of repair. Setup and hold are
-repaired at global route, where the estimate of the clock nets holds. The ECO
+A stage reruns when the content of its inputs changes. Placement and its
+repair read the core clock's setup uncertainty as 90 ps instead of 30, for
+the setup that the tree and the routes take later (DR41). A run that stops
+after global placement, as CI's does, places by wirelength alone. The clock
+tree stage builds core_clk's tree itself, as described under Clocks and
+resets, and the tree builder builds only ``cfg_clk``. After balancing, the
+clock tree stage repairs slew and capacitance and the worst setup paths on the
+placement estimate, with the tree's cells kept out of repair. Setup and hold
+are repaired at global route, where the estimate of the clock nets holds,
+with 15 ps of hold margin and slew and capacitance aimed 20% under their
+limits, since extraction reads more than the global route's estimate (DR42).
+The detailed router gets up to 32 passes and stops by itself at zero
+markers. The ECO
 stage reads the extracted parasitics of the routed layout and only swaps
 threshold voltages, since the three flavours of a cell share its footprint and
 no wire changes (DR39). It cannot buffer, so routed slew misses stay. The
