@@ -92,8 +92,9 @@ set place_density 0.62
 set timing_reweight_overflow {30}
 
 # TIMING REPAIR
-# Sign-off on run r10 read a macro data input 0.9 ps short of hold at FF after repair to 10 ps
-set hold_margin_ps 15
+# Run r12's repair to 15 ps took 8,592 hold buffers against 5,095 at 10 ps (r11), and its global
+# route then ended in congestion (GRT-0116)
+set hold_margin_ps 10
 set hold_buffer_percent 20
 # Extraction gave the worst slew pins of run r10 up to 24% more slew than the global-route
 # estimate that repair passed, so repair on that estimate aims 20% under the limits
