@@ -147,6 +147,17 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 111,562
      - not read
      - `r11_place_margin.rst`
+   * - r12
+     - a0e2643, 95dceb4 and 489ec3b (8 threads, clean clone)
+     - global route, stopped with congestion after hold repair (GRT-0116)
+     - -36.3 (global route, after setup repair)
+     - -2.2
+     - +15.0 (global route, 8,592 hold buffers)
+     - congestion
+     - not routed
+     - 111,562
+     - not read
+     - `r12_groute_margins.rst`
    * - r13
      - a0e2643, 1077b05 with the grant loop's flops held at global placement (4 threads, from r09's scan database; three variants)
      - repair after global placement, stopped
