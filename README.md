@@ -28,8 +28,14 @@ routed database with them open. The two router markers have had no work
 beyond the router's own passes.
 
 Since the release, placement reads 60 ps more setup uncertainty on the core
-clock (DR41, run r11 to global route) and the clock tree stage connects its
-delay buffers' supply pins itself (DR40). No routed run has used them yet.
+clock (DR41, run r11 to global route), and the clock tree stage connects its
+delay buffers' supply pins itself (DR40). The functional mode bounds the scan
+lockup latches' crossing, and shift mode leaves the control bridge's held words
+out of hold, as the functional mode does, since neither path carries data in
+that mode. The global route's repair aims 20% under the slew and capacitance
+limits (DR42). A 15 ps hold margin there ended in congestion (run r12) and was
+taken back. Holding the grant loop's flops in one cluster at placement made
+global placement diverge (run r13), so the loop keeps r11's placement.
 
 ## Targets and results
 
