@@ -169,3 +169,14 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 111,562
      - not read
      - `r13_probe_cluster.rst`
+   * - r15
+     - a0e2643, r11's global route (1077b05), then edc60ae from detailed route (7 threads)
+     - final database, no GDS; sign-off of slack, electrical and clocks
+     - -72.9 (flow, extracted)
+     - -3.6
+     - -0.1 (flow, extracted)
+     - 0
+     - 0 after pass 22 (router)
+     - 111,562
+     - 16,906
+     - `r15_place_margin_routed.rst`
