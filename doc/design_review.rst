@@ -442,8 +442,12 @@ flow that has not run yet.
        segment-buffer data input missed by 0.9 ps at FF, and 377 pins missed
        the slew limit at SS after repair to the global route's estimate.
      - medium
-     - Functional mode has a false path from the lockup latches (``scan_en``
-       is 0 there), and shift mode drops hold on the held words, as the
-       functional mode does. Global-route repair aims 15 ps over hold and 20%
-       under the slew and capacitance limits.
-     - run r12
+     - Functional mode bounds the lockup latches' crossing to one period
+       without clock latency and drops its hold check (``scan_en`` is 0
+       there), and shift mode drops hold on the held words, as the functional
+       mode does. A 15 ps hold margin and a 20% slew and capacitance margin at
+       global route both left the global route in congestion (runs r12 and
+       r14) and were taken back, so the macro input and the slew pins stay
+       open.
+     - r09's layout with the new modes: only the macro input misses hold
+       (-0.9 ps); run r15: hold -0.075 ps on one scan path

@@ -32,7 +32,9 @@ foreach net [[ord::get_db_block] getNets] {
 if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design -slew_margin $electrical_margin_percent -cap_margin $electrical_margin_percent
+    # A 20% slew and capacitance margin here (runs r12 and r14) left the incremental global route
+    # after hold repair in congestion (GRT-0116), so repair aims at the limits themselves
+    repair_design
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 

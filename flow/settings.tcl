@@ -96,9 +96,6 @@ set timing_reweight_overflow {30}
 # route then ended in congestion (GRT-0116)
 set hold_margin_ps 10
 set hold_buffer_percent 20
-# Extraction gave the worst slew pins of run r10 up to 24% more slew than the global-route
-# estimate that repair passed, so repair on that estimate aims 20% under the limits
-set electrical_margin_percent 20
 
 # ROUTING
 # A quarter of each layer's tracks is held back, as the platform does

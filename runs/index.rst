@@ -169,6 +169,17 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 111,562
      - not read
      - `r13_probe_cluster.rst`
+   * - r14
+     - a0e2643, edc60ae global route only, on r12's tree database (8 threads)
+     - global route, stopped with congestion after hold repair (GRT-0116)
+     - -36.3 (global route, after setup repair)
+     - -2.2
+     - +10.0 (global route, 5,101 hold buffers)
+     - congestion
+     - not routed
+     - 111,562
+     - not read
+     - `r12_groute_margins.rst`
    * - r15
      - a0e2643, r11's global route (1077b05), then edc60ae from detailed route (7 threads)
      - final database, no GDS; sign-off of slack, electrical and clocks

@@ -51,3 +51,18 @@ version of the functional mode's lockup exception was a false path, which
 sign-off's constraint check rejects as an unbounded crossing; CI's early
 sign-off found it, and it is now a one-period bound without clock latency
 with no hold check (8946330).
+
+Run r14: the slew margin alone
+------------------------------
+
+Run r14 ran the global route stage of commit edc60ae (10 ps hold margin, the
+20% slew and capacitance margin) on r12's tree database, on 8 threads,
+outside make. The slew repair gave r12's figures (357 buffers in 192 nets,
+setup -36.3 ps after repair), and the hold repair fixed 3,323 endpoints with
+5,101 buffers, as r11's did with 5,095. The incremental global route after
+it again stopped with ``[ERROR GRT-0116] Global routing finished with
+congestion``. r11 differs from r14 only in the slew margin and passed, so the
+272 further buffers of the margin are taken as the cause, and the margin was
+taken out. The flow's global route stage is now r11's, with the mode
+exceptions, which remove hold repair from the lockup latch's path only. The
+congested regions were not read, since the stage failed before its reports.
