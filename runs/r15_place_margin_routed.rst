@@ -25,12 +25,12 @@ have stopped it (run r09 stopped there with 2)::
    * - figure
      - r10
      - r15
-   * - setup at SS, the flow's ECO report
-     - -128.0 ps
-     - -72.9 ps, TNS -3.6 ns
-   * - hold at FF, the flow's ECO report
-     - -9.5 ps
-     - -0.1 ps
+   * - setup at SS (sign-off)
+     - -128.0 ps, 594 endpoints
+     - -72.9 ps, 174 endpoints, TNS -3.6 ns
+   * - hold at FF (sign-off)
+     - -9.5 ps (func), -3.9 ps (shift)
+     - -0.075 ps, 1 endpoint
    * - threshold-voltage swaps in the ECO
      - 849
      - 159
@@ -46,9 +46,30 @@ have stopped it (run r09 stopped there with 2)::
    * - hold buffers, SLVT share, utilization
      - 2.65%, 11.32%, 57.61%
      - 2.23%, 10.74%, 57.86%
-   * - slew pins over 320 ps at SS, the flow's ECO report
-     - 377 (sign-off)
-     - 370
+   * - slew pins over 320 ps at SS, TT, FF (sign-off)
+     - 377, 52, 87
+     - 370, 16, 15
+
+Sign-off ran its slack, electrical and clocks checks on r15
+(``signoff run --only slack,electrical,clocks``, 7 cores)::
+
+    OPEN  electrical   7 of 13 items passed, 1325 s
+            fail slew/func/SS: 370 pins over; worst _197150_/B2 0.3767 ns (at most 0.32)
+            fail slew/func/TT: 16 pins over; worst _151841_/C2 0.3372 ns (at most 0.32)
+            fail slew/func/FF: 15 pins over; worst _151841_/C2 0.3268 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 1326 s
+            fail setup/func/SS: -0.07286 ns (at least 0), g_lane[2].u_lane.port_request[9]$_SDFFE_PP0P_/QN
+                 to g_bank[9].u_bank.u_sram.u_macro/addr_in[1]; 174 of 32311 endpoints miss, by 3.617 ns in all
+            fail hold/func/FF: -7.5e-05 ns (at least 0), g_lane[2].u_lane.u_buffer.slot_flag[59][1]$_DFFE_PP_/QN
+                 to g_lane[2].u_lane.u_buffer.slot_flag[57][1]$_DFFE_PP_/SI; 1 of 32267 endpoints miss
+
+(shift mode has the same slew and hold lines). The worst setup path is now
+the forward path from a lane's port request into a bank's address, with the
+grant loop just behind it, and 174 endpoints miss against r10's 594. Hold
+misses on one scan path by 0.075 ps. The lockup and held-word exceptions
+leave no other hold miss, and the macro input of r10 meets hold here. The
+clocks check ran and its result is below the electrical and slack lines in
+``build/signoff/r15``.
 
 Every own check passed on r15, including the per-macro clock report, the scan
 shift simulation and both four-state simulations. The margin took setup on
@@ -58,6 +79,6 @@ rose from 45.2 to 72.5 ps and insertion from 296.5 to 333.8 ps at SS, both
 still under the specification's 80 and 350 ps but with little room. The worst
 setup path is still the grant loop.
 
-The slew pins are as many as r10's, since r11's global route had no slew
-margin. That margin, with the current hold margin, was run on r12's tree as
-run r14 (below).
+The slew pins at SS are as many as r10's, since r11's global route had no slew
+margin. That margin was tried on r12's tree as run r14 and left the global
+route in congestion (``r12_groute_margins.rst``), so it is not in the flow.

@@ -82,21 +82,26 @@ crossings and the constraints.
 
 Open, each in `signoff/pending` with its figure:
 
-- `bfs_checker:slack`: setup -128.0 ps at SS on the grant loop, from a
-  probe-port request through arbitration into another lane's window, and
-  hold -9.5 ps (func) and -3.9 ps (shift) at FF. Runs r05, r08 and r09
-  missed it with a new clock tree, the window change and the swap-only ECO.
-  The lanes' port registers sit about 110 um apart on either side of the
-  arbiters, so the loop carries about 200 um of wire each way. Run r11
-  (placement with 60 ps more setup margin, to global route only) took the
-  global-route figure from -90.7 to -50.3 ps, and goes into the next routed
-  run.
-- `bfs_checker:electrical`: 377 pins over the slew limit at SS, worst
-  396.6 ps. The ECO stage only swaps threshold voltages, since partial
-  rerouting of a database read from disk does not work with this router
-  (DR39), so nothing buffers the routed wires.
+- `bfs_checker:slack`: setup -128.0 ps at SS in the release run, on the grant
+  loop, from a probe-port request through arbitration into another lane's
+  window. The lanes' port registers sit about 110 um apart on either side of
+  the arbiters, so the loop carries about 200 um of wire each way, and 5% OCV
+  acts on the unshared clock. Runs r05, r08 and r09 missed it with a new clock
+  tree, the window change and the swap-only ECO. Run r15, which routed run
+  r11's global route (60 ps more setup margin at placement), reads -72.9 ps
+  with 174 endpoints missing and hold -0.075 ps on one scan path, with skew
+  72.5 ps and insertion 333.8 ps at SS, under their targets (sign-off of
+  slack, electrical and clocks only, `runs/r15_place_margin_routed.rst`).
+  Holding the loop's flops in one cluster made global placement diverge
+  (run r13).
+- `bfs_checker:electrical`: 377 pins over the slew limit at SS in the release
+  run, 370 in r15. A 20% slew margin at global route left the route in
+  congestion (runs r12 and r14), and the ECO stage only swaps threshold
+  voltages, since partial rerouting of a database read from disk does not work
+  with this router (DR39), so nothing buffers the routed wires.
 - `bfs_checker:routing`: 2 M3 spacing markers to VSS left by the detailed
-  router after 12 passes.
+  router after 12 passes in the release run. With up to 32 passes, r15's
+  router ended at zero markers on its 22nd, which sign-off has not yet read.
 
 ## Layout of the repository
 
