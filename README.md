@@ -11,9 +11,10 @@ is built flat in ASAP7 for 1.0 GHz, with four lanes, 22 SRAM macros and about
 ![Routed layout of run r10, release 1.0](runs/r10_final.png)
 
 Routed layout of run r10, the release run: the four segment buffers along the
-north edge, the 16 frontier banks in the south band, the two bitmap regfiles
-on the west edge, the router's notch (northeast), and the standard cells in
-the channels. Pins are on the west edge (scan), the south edge (control and
+north edge, the 16 frontier banks in two rows in the south band (the
+westmost pair on the west edge), the two bitmap regfiles in the east arm below
+the notch, the router's notch (northeast), and the standard cells in the
+channels. Pins are on the west edge (scan), the south edge (control and
 results) and the notch's edges (list and request ports, clock).
 
 ## Release 1.0
