@@ -68,9 +68,9 @@ the forward path from a lane's port request into a bank's address, with the
 grant loop just behind it, and 174 endpoints miss against r10's 594. Hold
 misses on one scan path by 0.075 ps. The lockup and held-word exceptions
 leave no other hold miss, and the macro input of r10 meets hold here. The
-clocks check had not finished when this record was written (it took 72
-minutes in the release run), so r15's clock slew and port-register skew are
-not read. Skew and insertion come from the own checks below.
+clocks check passed (16 of 16 items, 2,447 s): clock slew 38.1 ps at TT
+(limit 60) and the port registers within 24.2 ps of their mean arrival
+(limit 50). Skew and insertion over all sinks come from the own checks below.
 
 Every own check passed on r15, including the per-macro clock report, the scan
 shift simulation and both four-state simulations. The margin took setup on

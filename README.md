@@ -92,7 +92,7 @@ Open, each in `signoff/pending` with its figure:
   r11's global route (60 ps more setup margin at placement), reads -72.9 ps
   with 174 endpoints missing and hold -0.075 ps on one scan path, with skew
   72.5 ps and insertion 333.8 ps at SS, under their targets (sign-off of
-  slack, electrical and clocks only, `runs/r15_place_margin_routed.rst`).
+  slack, electrical and clocks only, clocks passing, `runs/r15_place_margin_routed.rst`).
   Holding the loop's flops in one cluster made global placement diverge
   (run r13).
 - `bfs_checker:electrical`: 377 pins over the slew limit at SS in the release
@@ -145,8 +145,8 @@ run side by side, and a failure in any of them fails the run. CI stops the
 flow after global placement, which it runs by wirelength alone (about a
 minute), since none of its checks reads the timing weights that took 25 of
 the 31 minutes of the timing-driven placement. `.ci/run` on a clean clone of
-commit 9b2c5df, with an empty `HOME`, passed in 14.2 minutes (849 s) on 7 of
-the machine's 15 cores, while a flow run used the other 8.
+commit 014dafa, with an empty `HOME`, passed in 12.8 minutes (770 s) on 8 of
+the machine's 15 cores, while a sign-off run used the other 7.
 
 Other targets:
 
