@@ -500,8 +500,8 @@ resets, and the tree builder builds only ``cfg_clk``. After balancing, the
 clock tree stage repairs slew and capacitance and the worst setup paths on the
 placement estimate, with the tree's cells kept out of repair. Setup and hold
 are repaired at global route, where the estimate of the clock nets holds,
-with 15 ps of hold margin and slew and capacitance aimed 20% under their
-limits, since extraction reads more than the global route's estimate (DR42).
+with 10 ps of hold margin. A larger hold margin or a slew margin there left
+the global route in congestion (DR42).
 The detailed router gets up to 32 passes and stops by itself at zero
 markers. The ECO
 stage reads the extracted parasitics of the routed layout and only swaps
