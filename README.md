@@ -33,9 +33,8 @@ clock (DR41, run r11 to global route), and the clock tree stage connects its
 delay buffers' supply pins itself (DR40). The functional mode bounds the scan
 lockup latches' crossing, and shift mode leaves the control bridge's held words
 out of hold, as the functional mode does, since neither path carries data in
-that mode. The global route's repair aims 20% under the slew and capacitance
-limits (DR42). A 15 ps hold margin there ended in congestion (run r12) and was
-taken back. Holding the grant loop's flops in one cluster at placement made
+that mode. A 15 ps hold margin and a 20% slew and capacitance margin at global
+route each ended in congestion (runs r12 and r14) and were taken back (DR42). Holding the grant loop's flops in one cluster at placement made
 global placement diverge (run r13), so the loop keeps r11's placement.
 
 ## Targets and results
