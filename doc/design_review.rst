@@ -433,7 +433,8 @@ flow that has not run yet.
      - Placement reads the core clock's setup uncertainty as 90 ps instead
        of 30, and the later stages read 30 again.
      - run r11 to global route: -50.3 ps against r09's -90.7, TNS -3.4
-       against -20.6 ns; not yet routed
+       against -20.6 ns; run r15 routed it: -72.9 ps against r10's -128.0,
+       skew 72.5 ps and insertion 333.8 ps at SS
    * - DR42
      - Run r10's sign-off: hold misses in paths that carry nothing in their
        mode. A lockup latch's SI path into a ``core_clk`` flop in functional
