@@ -532,6 +532,10 @@ Where requests meet on one resource, the outcome is as follows.
    * - probes of two lanes on one frontier bank in one cycle
      - one is granted, round-robin over the probe ports per bank; the other
        waits on its port. Order is free, every probe is granted in time
+   * - a vertex is reported or fails while probes of it wait or are granted
+     - its waiting probes are dropped. A probe of it granted in the cycle
+       after the hit or the fault counts in ``PROBE_COUNT``, and its result
+       is ignored
    * - two vertices complete in one cycle (different lanes)
      - both are reported, in either order, one result per cycle
    * - a hit and the end of the same vertex's list in one cycle

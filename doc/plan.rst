@@ -71,10 +71,12 @@ Units
    * - ``lane_decoder``
      - one per lane, decodes one group-varint group (four neighbors) per cycle
    * - ``probe_window``
-     - one per lane, 12 decoded neighbors and 4 probe ports
+     - one per lane, 12 decoded neighbors, the pick and four push registers,
+       hit merge
    * - ``probe_crossbar``
-     - 16 round-robin arbiters over the 4 x ``LANES`` probe ports, forward
-       select of row and bit, return select of hit bits
+     - the crossbar unit: the 4 x ``LANES`` probe ports with a two-entry queue
+       each, 16 round-robin arbiters, forward select of row and bit, probes in
+       flight and return select of hit bits
    * - ``frontier_bank``
      - 16 instances, macro, write port, read register and 64:1 bit select
    * - ``collector``
@@ -99,10 +101,9 @@ Probe pipeline
 A probe takes six cycles from issue to its lane's hit merge when it meets no
 contention.
 
-1. Lane register. The window's chosen probes sit in the lane's probe-port
-   flops.
-2. Arbitration and select. The probe's bank (ID bits 9:6) goes to the arbiter
-   block. The grant returns to the port in the same cycle, and the granted
+1. Lane register. The probe sits in its port register in the crossbar unit.
+2. Arbitration and select. The probe's bank (ID bits 9:6) goes to the bank's
+   arbiter. The grant returns to the port in the same cycle, and the granted
    row (bits 17:10) and bit (bits 5:0) go on to the bank's address pins. An
    ungranted probe stays on its port.
 3. SRAM read, captured at once in 64 flops at the bank.
@@ -111,16 +112,37 @@ contention.
 5. Hit merge. The first hit of a vertex ends it, and the lowest-numbered port
    gives the parent when several hit in one cycle.
 
-Each probe port has its own candidate register, and the window holds 12
-decoded neighbors. Every cycle the window picks, from registered state, the
-oldest entry of each bank whose bank is not held, and the four oldest of those
-go to the candidate registers. A bank is held when a port was refused in the
-last cycle, for that port's probe and for its candidate. Candidates that will
-be replaced in any case (empty, or behind an empty port) take the oldest picks.
-A granted port loads its own candidate on the next edge. The pick reads only
-registered state and stays off the grant loop. Each entry's order against the
-other entries of its bank is kept in flops, written as neighbors enter the
-window, so the pick compares no banks.
+Every flop that a grant updates in the cycle of the grant is in the crossbar
+unit: the port registers and their one-hot requests, the queues, the arbiters'
+priority masks, the probes in flight and the port counts. The windows and the
+crossbar unit exchange registered signals only, so the grant loop stays inside
+one unit that is placed in one piece.
+
+Each probe port has three places in the crossbar unit: the port register and a
+two-entry queue behind it. Each cycle the unit sends every window, from flops,
+the number of places that each of its ports holds after the cycle's moves,
+and the banks held at the start of the cycle. A port that is empty, granted or
+dropped loads the oldest waiting probe, from its queue or from the window's
+push register, and the rest close up in the queue.
+
+The window holds 12 decoded neighbors. Each cycle the window takes the oldest
+entry of each bank. If one of the lane's ports holds that bank, or the window
+pushed it to that port in the last cycle, the entry may go to that port only.
+The oldest entries of the other banks are free, and they go oldest first to
+the ports that have a place and no entry of their own, lowest port first. A
+port has a place when its count and its push register together are below
+three. So the lane's ports never wait on one bank, and the window sees grants
+only through the counts, one cycle late. The pick reads only flops. Each
+entry's order against the other entries of its bank is kept in flops, written
+as neighbors enter the window, so the pick compares no banks.
+
+When a vertex hits or its list fails, the window drops its entries in the same
+cycle and the crossbar unit drops its queued probes and probes in flight one
+cycle later, from the window's registered drop notice. A probe of that vertex
+may still be granted in that cycle. It counts in ``PROBE_COUNT``, and the
+window ignores its hit. The crossbar unit also reports, per vertex slot and
+one cycle late, whether it holds a probe of the slot, and a slot ends only
+when neither the window nor the unit holds one.
 
 When a port loads a probe it also registers the probe's bank as a one-hot
 request, so the 16 arbiters start stage 2 from flops. Each arbiter is a
@@ -172,13 +194,47 @@ beats per cycle, and list latency (0 to 40 cycles) and slot count (3 to 8)
 move the rate by less than 2%. At 5 lanes the rate sits at the goal of 11.25,
 so that count would also need a window of 12.
 
-The RTL holds a bank only while a port of it is refused, which the model did
-not try, and measured 9.0 probes per cycle with 8 window entries and about 9.5
-with 12 in the bench's workload run. It keeps 12 entries. Excluding the banks
+Through release 1.0 the RTL held a bank only while a port of it was refused,
+which the model did not try, and measured 9.0 probes per cycle with 8 window
+entries and about 9.5 with 12 in the bench's workload run. Excluding the banks
 of every occupied port stopped the RTL's peak at 14, as the model predicts for
 shared candidates. The bench's figure is the one that the goal is judged on:
 ``FIGURE probes_per_kcycle 9489`` and ``FIGURE peak_probes 16`` on commit
 ad9f5ae.
+
+The crossbar unit's queues and counts put a registered stage between the
+window and the grant, so the window sees a grant one cycle later and needs
+more probes waiting per port to keep it busy. The model measures the rule of
+the probe pipeline above with 12 entries on the same workload, each figure at
+seeds 1, 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pick rule, 4 lanes
+     - sustained probes per cycle
+     - peak
+   * - per-port candidates in the window, window 12 (release 1.0's model)
+     - 10.43, 10.42, 10.45
+     - 16
+   * - crossbar unit, 2 places per port
+     - 8.69
+     - 16
+   * - crossbar unit, 3 places per port
+     - 10.19, 10.16, 10.13
+     - 16
+   * - crossbar unit, 4 places per port
+     - 10.20
+     - 16
+   * - crossbar unit, 3 places, port k takes banks k, k + 4, k + 8 and k + 12
+     - 9.42
+     - 16
+
+With two places a port's count comes back too late to refill it every cycle,
+and a fourth place adds nothing, so each port has three. Fixed banks per port
+leave ports idle while the window holds entries of other banks. The rule costs
+about 2.5% against release 1.0's model, where 34.5% of port-cycles wait on a
+bank that another lane won, so conflicts between lanes remain the limit.
 
 Timing
 ------
@@ -208,9 +264,10 @@ wire at 0.8 ps/um, 5% OCV and 30 ps of uncertainty.
    * - total
      - about 700
 
-The grant loop runs from the port through the arbiter and back over the same
-120 um into the port's hold-or-load mux, about 580 ps. RVT flops would add
-25 ps to each. The decoder's byte-offset loop and its running-ID add are the
+The grant loop runs from the port register through the arbiter and back into
+the port's hold-or-load mux, all inside the crossbar unit, so it carries only
+the unit's own wire: about 450 ps with 30 um each way. RVT flops would add
+25 ps to each path. The decoder's byte-offset loop and its running-ID add are the
 next paths to watch, so the decoder keeps only the offset update and one adder
 inside single-cycle loops. For every byte of its two held rows it works out,
 from flops, where a group starting there would end: the next offset, whether
@@ -221,19 +278,24 @@ count fault, the list end and the ID fault are registered once before they are
 decoded to their slot, so a vertex ends one cycle later inside the block. The
 decoder forms the deltas and their prefix sums in two further stages.
 
-The window keeps a held flag per entry for the bank that the entry holds next
-cycle, so its pick starts from flops rather than from a 16-way select of held
-banks. The list input's skid entry loads the port's payload in every ready
+The list input's skid entry loads the port's payload in every ready
 cycle from a registered enable, so ``list_data`` goes straight into flops and
 ``list_valid`` reaches only the count, pointer and ready logic.
 
-The arbiters form one block in the middle of the north arm's south strip, over
-the banks, with the windows and probe ports along the same strip. As placed
-in runs r08 to r10, the strip is not kept: the port registers of lanes 0 and 1
-sit around x = 128 um and those of lanes 2 and 3 around x = 235 um, with the
-arbiters' flops around x = 214 um, so the grant loop carries about 200 um of
-wire each way and misses at SS by about 130 ps on the extracted routes
-(``runs/r09_routed.rst``).
+The crossbar unit sits in the middle of the north arm's south strip, just above
+the bank rows. The banks' address pins lie at the top of each bank, on the
+side of its read channel, between x = 18.9 and 185.8 um and at y = 68 and
+112 um. From the strip's middle, about (102, 120) um, the farthest pin is
+about 135 um away, inside the 160 um of the forward budget. Each lane's window
+sits between its decoder and the crossbar unit.
+
+Through release 1.0 the strip was not kept: the port registers of lanes 0 and
+1 sat around x = 128 um and those of lanes 2 and 3 around x = 235 um, with the
+arbiters' flops around x = 214 um, so the grant loop carried about 200 um of
+wire each way and its flops hung from different clock leaves (DR45). Holding
+those flops together by placement constraints failed (run r13), because each
+window's grant-dependent state pulled its ports toward its decoder. The
+crossbar unit removes that pull.
 
 Port budgets count from the mean clock arrival at the port registers. List
 in and request out abut the router and have 400 ps each, result out crosses
@@ -385,12 +447,20 @@ failing test, and is recorded with it. One has been made since freeze:
   bank lookup now uses registered state only. The change is logic only and
   was proven equivalent to the frozen window. The netlist grew to 111,562
   cells; the outline stays as frozen.
+* The crossbar unit (DR48, run r29). Run r29's setup misses were the grant
+  loop (166 flop endpoints, -51.3 ps) and the forward path to the far banks'
+  address pins (12 endpoints, -79.4 ps), both set by the distance between the
+  ports in the windows and the arbiters. The probe ports, their queues and
+  the probes in flight moved from the windows into the crossbar unit, and the
+  window's pick changed to the rule above. The fixed latencies and every port
+  and register are unchanged; the probe order, and so the cycle of each
+  result, differs from release 1.0.
 
 * North arm (x < 0.6 W, y > 0.55 H). The list ingress sits at the notch's west
   edge, where the list beats enter. The segment buffers stand in a row along
   the north edge with their pins facing west, each with its lane's decoder in
-  the channel on its pin side. The windows and probe ports run along the arm's
-  south strip, with the arbiter block and forward select in its middle.
+  the channel on its pin side. The windows run along the arm's south strip,
+  each between its decoder and the crossbar unit in the strip's middle.
 * South band, west and middle. The 16 banks stand in two rows of eight, in
   facing pairs (MY and R0) around channels that hold each bank's read register
   and bit select.

@@ -21,7 +21,8 @@ BUFFER_ROWS = 64
 LIST_LATENCY = 20
 RESULT_LATENCY = 6
 READ_LATENCY = 2        # accepted beat to decoder, input register and macro read
-WINDOW_DEPTH = 8
+WINDOW_DEPTH = 12
+PORT_PLACES = 3         # port register and two-entry queue per probe port, in the crossbar unit
 
 
 def bank_of(source):
@@ -260,15 +261,27 @@ class Lane:
         self.granted = [False] * PORTS_PER_LANE   # last cycle's grants
         self.waiting = [0] * PORTS_PER_LANE       # cycles the port's probe has waited
         self.rows_used = 0
+        self.queues = [deque() for _ in range(PORTS_PER_LANE)]   # crossbar unit, behind each port
+        self.push = [None] * PORTS_PER_LANE       # window to crossbar register
+        self.credits = [0] * PORTS_PER_LANE       # window side, free places in push, queue and port
+        self.returned = [0] * PORTS_PER_LANE      # crossbar to window register
+        self.seen_last = [0] * PORTS_PER_LANE     # crossbar to window register, banks per port
 
 
 @dataclass
 class PickRule:
     depth: int = WINDOW_DEPTH
-    exclude: str = "others"       # banks kept out of the pick: others, occupied, waiting or none
+    exclude: str = "owned"        # banks kept out of the pick: owned, steered, others, occupied, waiting or none
     staged: bool = True           # a candidate register between pick and port
+    queue: int = PORT_PLACES      # places per port in the crossbar unit, counted by credits; 0 for none
 
     def describe(self):
+        if self.exclude == "owned":
+            return (f"window {self.depth}, a bank held at a port goes to that port, "
+                    f"{self.queue} places per port behind credits")
+        if self.exclude == "steered":
+            return (f"window {self.depth}, port k takes banks k mod 4, "
+                    f"{self.queue} places per port behind credits")
         ports = {"occupied": "every occupied port",
                  "waiting": "ports not granted last cycle",
                  "none": "no port",
@@ -312,6 +325,8 @@ class ProbeEngine:
         self.list_source = list_source          # (offset, lane) -> DecodedList
         self.rule = rule or PickRule()
         self.lanes = [Lane(index) for index in range(lanes)]
+        for lane in self.lanes:
+            lane.credits = [self.rule.queue] * PORTS_PER_LANE
         self.port_count = lanes * PORTS_PER_LANE
         self.pointers = [0] * BANK_COUNT
         self.cycle = 0
@@ -460,6 +475,93 @@ class ProbeEngine:
             picked.append(choice)
         return picked
 
+    def push_sequential(self, lane, seen):
+        taken = 0
+        for port in range(PORTS_PER_LANE):
+            available = lane.credits[port] + lane.returned[port]
+            excluded = taken
+            for other in range(PORTS_PER_LANE):
+                if other != port:
+                    excluded |= seen[other]
+            if available > 0:
+                for entry in lane.window:
+                    if self.rule.exclude == "steered" and entry[1] % PORTS_PER_LANE == port or \
+                       self.rule.exclude != "steered" and not excluded & (1 << entry[1]):
+                        taken |= 1 << entry[1]
+                        lane.push[port] = entry
+                        lane.window.remove(entry)
+                        available -= 1
+                        break
+            lane.credits[port] = available
+
+    def push_owned(self, lane, seen):
+        """A bank still held at a port goes to that port only. Other banks' oldest entries go to the
+        remaining ports with credit, oldest first, in port order. The window sees the crossbar's banks
+        as registered in the last cycle, together with its own pushes."""
+        view = [seen_bank | last for seen_bank, last in zip(seen, lane.seen_last)]
+        lane.seen_last = seen
+        leaders = {}
+        for entry in lane.window:
+            leaders.setdefault(entry[1], entry)
+        owner = {}
+        for port in range(PORTS_PER_LANE):
+            for bank in range(BANK_COUNT):
+                if view[port] >> bank & 1:
+                    owner.setdefault(bank, port)
+        fresh = [entry for entry in leaders.values() if entry[1] not in owner]
+        fresh.sort(key=lambda entry: lane.window.index(entry))
+        chosen = []
+        needy = []
+        for port in range(PORTS_PER_LANE):
+            available = lane.credits[port] + lane.returned[port]
+            if available > 0:
+                own = [entry for entry in leaders.values() if owner.get(entry[1]) == port]
+                if own:
+                    own.sort(key=lambda entry: lane.window.index(entry))
+                    lane.push[port] = own[0]
+                    chosen.append(own[0])
+                    available -= 1
+                else:
+                    needy.append(port)
+            lane.credits[port] = available
+        for port, entry in zip(needy, fresh):
+            lane.push[port] = entry
+            chosen.append(entry)
+            lane.credits[port] -= 1
+        for entry in chosen:
+            lane.window.remove(entry)
+
+    def load_queued(self, lane, granted):
+        """Crossbar unit first, with the push registered in the last cycle, then the window."""
+        returned = [0] * PORTS_PER_LANE
+        seen = []
+        for port in range(PORTS_PER_LANE):
+            mask = 0
+            for entry in (lane.ports[port], lane.push[port], *lane.queues[port]):
+                if entry is not None:
+                    mask |= 1 << entry[1]
+            seen.append(mask)
+        for port in range(PORTS_PER_LANE):
+            if lane.ports[port] is not None and granted[port]:
+                lane.ports[port] = None
+                returned[port] += 1
+            if lane.ports[port] is None:
+                if lane.queues[port]:
+                    lane.ports[port] = lane.queues[port].popleft()
+                elif lane.push[port] is not None:
+                    lane.ports[port] = lane.push[port]
+                    lane.push[port] = None
+            if lane.push[port] is not None:
+                lane.queues[port].append(lane.push[port])
+                lane.push[port] = None
+
+        if self.rule.exclude == "owned":
+            self.push_owned(lane, seen)
+        else:
+            self.push_sequential(lane, seen)
+        lane.returned = returned
+        lane.granted = granted
+
     def load(self, lane, granted, picked):
         chosen = []
         loading = [granted[port] or lane.ports[port] is None for port in range(PORTS_PER_LANE)]
@@ -552,8 +654,15 @@ class ProbeEngine:
         for port in range(PORTS_PER_LANE):
             if lane.ports[port] is not None and lane.ports[port][2] is job:
                 lane.ports[port] = None
+                lane.returned[port] += 1
             if lane.candidates[port] is not None and lane.candidates[port][2] is job:
                 lane.candidates[port] = None
+            if lane.push[port] is not None and lane.push[port][2] is job:
+                lane.push[port] = None
+                lane.returned[port] += 1
+            kept = deque(entry for entry in lane.queues[port] if entry[2] is not job)
+            lane.returned[port] += len(lane.queues[port]) - len(kept)
+            lane.queues[port] = kept
 
     def collect(self, cycle):
         for port, entry in self.in_flight.pop(cycle, ()):
@@ -643,13 +752,16 @@ class ProbeEngine:
             for port in range(PORTS_PER_LANE):
                 held = lane.ports[port] is not None and base + port not in granted
                 lane.waiting[port] = lane.waiting[port] + 1 if held else 0
-        picks = [self.pick(lane) for lane in self.lanes]
+        picks = [None if self.rule.queue else self.pick(lane) for lane in self.lanes]
 
         # Ports load from the state registered at the start of the cycle, then hits cancel.
         for lane, picked in zip(self.lanes, picks):
             base = lane.index * PORTS_PER_LANE
             flags = [base + port in granted for port in range(PORTS_PER_LANE)]
-            self.load(lane, flags, picked)
+            if self.rule.queue:
+                self.load_queued(lane, flags)
+            else:
+                self.load(lane, flags, picked)
         self.collect(cycle)
 
         for lane in self.lanes:
@@ -905,7 +1017,8 @@ def selftest(bad):
     selftest_coding(check, rng, bad)
     for lanes in (3, 4, 5):
         selftest_pass(check, rng, bad, lanes, PickRule())
-    for rule in (PickRule(exclude="occupied"), PickRule(exclude="waiting"), PickRule(12, "none", False)):
+    for rule in (PickRule(8, "others", queue=0), PickRule(8, "occupied", queue=0), PickRule(8, "waiting", queue=0),
+                 PickRule(12, "none", False, 0), PickRule(exclude="steered"), PickRule(exclude="others")):
         selftest_pass(check, rng, bad, 4, rule)
 
     # peak case
@@ -929,7 +1042,9 @@ def main():
     parser.add_argument("--lanes", type=int, default=4, choices=range(3, 6))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--window", type=int, default=WINDOW_DEPTH, help="probe window depth")
-    parser.add_argument("--exclude", choices=("occupied", "waiting", "none", "others"), default="others",
+    parser.add_argument("--queue", type=int, default=PORT_PLACES,
+                        help="places per port in the crossbar unit, 0 for candidate registers in the window")
+    parser.add_argument("--exclude", choices=("occupied", "waiting", "none", "others", "steered", "owned"), default="owned",
                         help="which ports' banks the pick avoids")
     parser.add_argument("--direct", action="store_true", help="load ports straight from the pick")
     args = parser.parse_args()
@@ -939,7 +1054,11 @@ def main():
 
     if args.direct and args.exclude == "others":
         parser.error("--direct needs --exclude occupied, waiting or none")
-    rule = PickRule(args.window, args.exclude, not args.direct)
+    if args.queue == 0 and args.exclude in ("owned", "steered"):
+        parser.error(f"--exclude {args.exclude} needs --queue above 0")
+    if args.queue > 0 and args.exclude in ("occupied", "waiting", "none"):
+        parser.error(f"--exclude {args.exclude} needs --queue 0")
+    rule = PickRule(args.window, args.exclude, not args.direct, args.queue)
     print_throughput(args.lanes, args.seed, rule, args.peak)
     return 0
 
