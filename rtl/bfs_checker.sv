@@ -207,13 +207,16 @@ module bfs_checker #(
   );
 
   // LANES
-  logic [PORTS-1:0]      port_valid;
-  logic [PORTS*16-1:0]   port_request;
-  logic [PORTS*4-1:0]    port_bank;
-  logic [PORTS*8-1:0]    port_row;
-  logic [PORTS*6-1:0]    port_bit;
-  logic [PORTS-1:0]      port_grant;
-  logic [PORTS-1:0]      port_hit;
+  logic [PORTS-1:0]      push_valid;
+  logic [PORTS*18-1:0]   push_id;
+  logic [PORTS*2-1:0]    push_slot;
+  logic [PORTS*2-1:0]    port_count;
+  logic [PORTS*16-1:0]   port_banks;
+  logic [PORTS-1:0]      return_valid;
+  logic [PORTS-1:0]      return_hit;
+  logic [PORTS*18-1:0]   return_id;
+  logic [PORTS*2-1:0]    return_slot;
+  logic [SLOTS-1:0]      slot_busy;
   logic [SLOTS-1:0]      hit_event;
   logic [SLOTS*18-1:0]   hit_parent;
   logic [SLOTS-1:0]      end_event;
@@ -228,13 +231,16 @@ module bfs_checker #(
       .write_last   (beat_last),
       .write_slot   (beat_slot),
       .write_accept (lane_accept[l]),
-      .port_valid   (port_valid[4*l +: 4]),
-      .port_request (port_request[64*l +: 64]),
-      .port_bank    (port_bank[16*l +: 16]),
-      .port_row     (port_row[32*l +: 32]),
-      .port_bit     (port_bit[24*l +: 24]),
-      .port_grant   (port_grant[4*l +: 4]),
-      .port_hit     (port_hit[4*l +: 4]),
+      .push_valid   (push_valid[4*l +: 4]),
+      .push_id      (push_id[72*l +: 72]),
+      .push_slot    (push_slot[8*l +: 8]),
+      .port_count   (port_count[8*l +: 8]),
+      .port_banks   (port_banks[64*l +: 64]),
+      .return_valid (return_valid[4*l +: 4]),
+      .return_hit   (return_hit[4*l +: 4]),
+      .return_id    (return_id[72*l +: 72]),
+      .return_slot  (return_slot[8*l +: 8]),
+      .slot_busy    (slot_busy[4*l +: 4]),
       .hit_event    (hit_event[4*l +: 4]),
       .hit_parent   (hit_parent[72*l +: 72]),
       .end_event    (end_event[4*l +: 4]),
@@ -253,12 +259,17 @@ module bfs_checker #(
   probe_crossbar #(.LANES(LANES)) u_crossbar (
     .clk          (core_clk),
     .rst          (core_reset),
-    .port_request (port_request),
-    .port_bank    (port_bank),
-    .port_row     (port_row),
-    .port_bit     (port_bit),
-    .port_grant   (port_grant),
-    .port_hit     (port_hit),
+    .push_valid   (push_valid),
+    .push_id      (push_id),
+    .push_slot    (push_slot),
+    .slot_drop    (slot_drop),
+    .port_count   (port_count),
+    .port_banks   (port_banks),
+    .return_valid (return_valid),
+    .return_hit   (return_hit),
+    .return_id    (return_id),
+    .return_slot  (return_slot),
+    .slot_busy    (slot_busy),
     .bank_probe   (bank_probe),
     .bank_row     (bank_row),
     .bank_bit     (bank_bit),

@@ -1,4 +1,4 @@
-// Probe window of one lane: decoded neighbors, candidates, probe ports and hit merge.
+// Probe window of one lane: decoded neighbors, pushes to the crossbar unit and hit merge.
 module probe_window #(
   parameter int ENTRIES = 12
 ) (
@@ -19,14 +19,17 @@ module probe_window #(
   input  logic [3:0]      decoder_busy,
   output logic [3:0]      kill,
 
-  // Probe ports
-  output logic [3:0]      port_valid,
-  output logic [4*16-1:0] port_request,
-  output logic [4*4-1:0]  port_bank,
-  output logic [4*8-1:0]  port_row,
-  output logic [4*6-1:0]  port_bit,
-  input  logic [3:0]      port_grant,
-  input  logic [3:0]      port_hit,
+  // Pushes to the crossbar unit, and its view of this lane's ports
+  output logic [3:0]      push_valid,
+  output logic [4*18-1:0] push_id,
+  output logic [4*2-1:0]  push_slot,
+  input  logic [4*2-1:0]  port_count,
+  input  logic [4*16-1:0] port_banks,
+  input  logic [3:0]      return_valid,
+  input  logic [3:0]      return_hit,
+  input  logic [4*18-1:0] return_id,
+  input  logic [4*2-1:0]  return_slot,
+  input  logic [3:0]      slot_busy,
 
   // Vertex events
   output logic [3:0]      hit_event,
@@ -41,25 +44,6 @@ module probe_window #(
   logic [1:0]         window_slot [ENTRIES];
   logic [ENTRIES-1:0] older [ENTRIES];      // older[i][j]: entry i entered before entry j
   logic [ENTRIES-1:0] shadow [ENTRIES];     // shadow[i][j]: entry i is older than j and in its bank
-
-  // CANDIDATES AND PORTS
-  logic [3:0]  candidate_valid;
-  logic [17:0] candidate_id [4];
-  logic [1:0]  candidate_slot [4];
-  logic [17:0] probe_id [4];
-  logic [1:0]  probe_slot [4];
-  logic [15:0] probe_request [4];  // one-hot bank, zero when the port is empty
-
-  // PROBES IN FLIGHT
-  logic [3:0]  read_valid;
-  logic [17:0] read_id [4];
-  logic [1:0]  read_slot [4];
-  logic [3:0]  select_valid;
-  logic [17:0] select_id [4];
-  logic [1:0]  select_slot [4];
-  logic [3:0]  return_valid;
-  logic [17:0] return_id [4];
-  logic [1:0]  return_slot [4];
 
   // SLOT STATE
   logic [3:0]  list_finished;
@@ -110,145 +94,123 @@ module probe_window #(
   end
 
   // PICK
-  // A pick is the oldest entry of its bank among banks not held, and the four oldest such leaders are taken.
-  // A bank is held when a port was refused in the last cycle, for that port's probe and its candidate.
-  // Excluding every occupied port instead would leave no pick once a lane holds four banks.
-  logic [15:0]        stall_bank [4];
-  logic [3:0]         port_stalled;
-  logic [3:0]         entry_in_stall [ENTRIES];  // per port: the entry's bank is one that the port holds when refused
-  logic [3:0]         group_in_stall [4];
-  logic [3:0]         insert_in_stall [ENTRIES];
-  logic [ENTRIES-1:0] held_entry;           // the entry's bank is held in this cycle
-  logic [ENTRIES-1:0] held_entry_next;
-  logic [ENTRIES-1:0] eligible;
+  // Each port of the lane has three places in the crossbar unit: the port and a two-entry queue.
+  // A bank that a port holds, or that the window has just pushed to it, goes to that port only, so
+  // the lane's ports never meet on one bank. The oldest entry of each other bank is free, and the
+  // free entries go oldest first to the ports that have a place and no entry of their own.
+  // The crossbar's view is registered there, so no grant reaches this logic.
+  logic [15:0]        held_bank [4];
+  logic [3:0]         has_place;
+  logic [3:0]         owned [ENTRIES];           // per port: the entry's bank is held by that port
+  logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] leader;
-  logic [3:0]         rank [ENTRIES];
+  logic [ENTRIES-1:0] own_leader [4];
+  logic [ENTRIES-1:0] free_leader;
+  logic [3:0]         has_own;
+  logic [3:0]         needs_free;
+  logic [1:0]         free_order [4];
+  logic [3:0]         free_rank [ENTRIES];
+  logic [ENTRIES-1:0] pick [4];
+  logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] live;
 
-  // The held state is looked up per entry ahead of the register, for the bank that the entry will
-  // hold in the next cycle. The pick then starts from one flop per entry, not from a 16:1 select.
-  // The bank lookups use registered state only, so the late grant meets them in one AND-OR.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      stall_bank[k] = probe_request[k];
-      if (candidate_valid[k]) begin
-        stall_bank[k] = stall_bank[k] | (16'd1 << candidate_id[k][9:6]);
+      held_bank[k] = port_banks[16*k +: 16];
+      if (push_valid[k]) begin
+        held_bank[k] = held_bank[k] | (16'd1 << push_id[18*k + 6 +: 4]);
       end
+      has_place[k] = 3'(port_count[2*k +: 2]) + 3'(push_valid[k]) < 3'd3;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       for (int k = 0; k < 4; k++) begin
-        entry_in_stall[i][k] = stall_bank[k][window_id[i][9:6]];
+        owned[i][k] = held_bank[k][window_id[i][9:6]];
       end
+      live[i] = !kill[window_slot[i]];
     end
-    for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 4; k++) begin
-        group_in_stall[p][k] = stall_bank[k][group_id[18*p + 6 +: 4]];
-      end
-    end
+  end
+
+  // An older entry of the same bank is in the same state, so blocking needs only its valid bit.
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      insert_in_stall[i] = insert[i] ? group_in_stall[insert_order[i]] : entry_in_stall[i];
+      blocked[i] = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        blocked[i] = blocked[i] || (window_valid[j] && shadow[j][i]);
+      end
+      leader[i] = window_valid[i] && !blocked[i];
+      free_leader[i] = leader[i] && !(|owned[i]);
+      for (int k = 0; k < 4; k++) begin
+        own_leader[k][i] = leader[i] && owned[i][k];
+      end
+    end
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_rank[i] = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        free_rank[i] = free_rank[i] + 4'(free_leader[j] && older[j][i]);
+      end
     end
 
     for (int k = 0; k < 4; k++) begin
-      port_stalled[k] = port_valid[k] && !port_grant[k];
+      has_own[k] = |own_leader[k];
+      needs_free[k] = has_place[k] && !has_own[k];
     end
+    free_order[0] = '0;
+    for (int k = 1; k < 4; k++) begin
+      free_order[k] = free_order[k-1] + 2'(needs_free[k-1]);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        pick[k][i] = 1'b0;
+        if (has_place[k] && has_own[k]) begin
+          pick[k][i] = own_leader[k][i];
+          for (int j = 0; j < ENTRIES; j++) begin
+            pick[k][i] = pick[k][i] && !(own_leader[k][j] && older[j][i]);
+          end
+        end else if (needs_free[k]) begin
+          pick[k][i] = free_leader[i] && free_rank[i] == 4'(free_order[k]);
+        end
+      end
+    end
+
     for (int i = 0; i < ENTRIES; i++) begin
-      held_entry_next[i] = |(port_stalled & insert_in_stall[i]);
+      taken[i] = pick[0][i] || pick[1][i] || pick[2][i] || pick[3][i];
+    end
+  end
+
+  // PUSH REGISTERS
+  // A pick whose vertex has just ended leaves the window but is not pushed
+  logic [3:0]  push_next;
+  logic [17:0] pick_id [4];
+  logic [1:0]  pick_slot [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      push_next[k] = |(pick[k] & live);
+      pick_id[k] = '0;
+      pick_slot[k] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (pick[k][i]) begin
+          pick_id[k] = pick_id[k] | window_id[i];
+          pick_slot[k] = pick_slot[k] | window_slot[i];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_entry <= '0;
+      push_valid <= '0;
     end else begin
-      held_entry <= held_entry_next;
+      push_valid <= push_next;
     end
   end
 
-  // An older entry of the same bank shares the held state, so blocking needs only its valid bit.
-  // The rank is an add of single bits, which maps to a shallow adder tree.
-  logic [ENTRIES-1:0] blocked;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = window_valid[i] && !held_entry[i];
-      blocked[i] = 1'b0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        blocked[i] = blocked[i] || (window_valid[j] && shadow[j][i]);
-      end
-      leader[i] = eligible[i] && !blocked[i];
-    end
-
-    for (int i = 0; i < ENTRIES; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        rank[i] = rank[i] + 4'(leader[j] && older[j][i]);
-      end
-    end
-  end
-
-  // PORT AND CANDIDATE LOAD
-  // Candidates that will be replaced in any case (empty, or behind an empty port) take the oldest picks.
-  // The order then depends on registered state only and stays off the grant loop.
-  logic [3:0]         port_free;
-  logic [3:0]         replace;
-  logic [3:0]         certain;
-  logic [1:0]         order [4];
-  logic [2:0]         certain_count;
-  logic [2:0]         uncertain_count;
-  logic [2:0]         certain_seen;
-  logic [ENTRIES-1:0] offer [4];
-  logic [17:0]        offer_id [4];
-  logic [1:0]         offer_slot [4];
-  logic [ENTRIES-1:0] taken;
-  logic [ENTRIES-1:0] live;
-  logic [3:0]         offer_live;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      live[i] = !kill[window_slot[i]];
-    end
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      certain[k] = !candidate_valid[k] || !port_valid[k];
-    end
-    certain_count = '0;
-    for (int k = 0; k < 4; k++) begin
-      certain_count = certain_count + 3'(certain[k]);
-    end
-    uncertain_count = certain_count;
-    certain_seen = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (certain[k]) begin
-        order[k] = certain_seen[1:0];
-        certain_seen = certain_seen + 3'd1;
-      end else begin
-        order[k] = uncertain_count[1:0];
-        uncertain_count = uncertain_count + 3'd1;
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      offer_id[k] = '0;
-      offer_slot[k] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        offer[k][i] = leader[i] && rank[i] == 4'(order[k]);
-        if (offer[k][i]) begin
-          offer_id[k] = offer_id[k] | window_id[i];
-          offer_slot[k] = offer_slot[k] | window_slot[i];
-        end
-      end
-      offer_live[k] = |(offer[k] & live);
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      port_free[k] = !port_valid[k] || port_grant[k];
-      replace[k] = port_free[k] || !candidate_valid[k];
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      taken[i] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        taken[i] = taken[i] || (offer[k][i] && replace[k]);
-      end
+      push_id[18*k +: 18] <= pick_id[k];
+      push_slot[2*k +: 2] <= pick_slot[k];
     end
   end
 
@@ -339,92 +301,9 @@ module probe_window #(
     assign window_slot[i] = slot;
   end
 
-  // CANDIDATES AND PORTS UPDATE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      candidate_valid <= '0;
-      port_valid      <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (replace[k]) begin
-          candidate_valid[k] <= offer_live[k];
-        end else begin
-          candidate_valid[k] <= !kill[candidate_slot[k]];
-        end
-        if (port_free[k]) begin
-          port_valid[k] <= candidate_valid[k] && !kill[candidate_slot[k]];
-        end else begin
-          port_valid[k] <= !kill[probe_slot[k]];
-        end
-      end
-    end
-  end
-
-  // The bank request is decoded and qualified as the port is loaded, so the arbiters start from
-  // flops of their own, apart from the heavily loaded valid bits.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (rst) begin
-        probe_request[k] <= '0;
-      end else if (port_free[k]) begin
-        probe_request[k] <= (candidate_valid[k] && !kill[candidate_slot[k]]) ? 16'd1 << candidate_id[k][9:6] : '0;
-      end else if (kill[probe_slot[k]]) begin
-        probe_request[k] <= '0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (replace[k]) begin
-        candidate_id[k]   <= offer_id[k];
-        candidate_slot[k] <= offer_slot[k];
-      end
-      if (port_free[k]) begin
-        probe_id[k]   <= candidate_id[k];
-        probe_slot[k] <= candidate_slot[k];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      port_request[16*k +: 16] = probe_request[k];
-      port_bank[4*k +: 4] = probe_id[k][9:6];
-      port_row[8*k +: 8]  = probe_id[k][17:10];
-      port_bit[6*k +: 6]  = probe_id[k][5:0];
-    end
-  end
-
-  // IN-FLIGHT TRACKING
-  // A killed vertex's probes lose their valid bit here, so their hits are never merged
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid   <= '0;
-      select_valid <= '0;
-      return_valid <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        read_valid[k]   <= port_valid[k] && port_grant[k] && !kill[probe_slot[k]];
-        select_valid[k] <= read_valid[k] && !kill[read_slot[k]];
-        return_valid[k] <= select_valid[k] && !kill[select_slot[k]];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      read_id[k]     <= probe_id[k];
-      read_slot[k]   <= probe_slot[k];
-      select_id[k]   <= read_id[k];
-      select_slot[k] <= read_slot[k];
-      return_id[k]   <= select_id[k];
-      return_slot[k] <= select_slot[k];
-    end
-  end
-
   // HIT MERGE
-  // The lowest-numbered hitting port of a slot gives the parent
+  // The lowest-numbered hitting port of a slot gives the parent. The crossbar unit drops a slot's
+  // probes one cycle after the window, so a hit that returns in that cycle is ignored here.
   logic [3:0]  slot_hit;
   logic [17:0] slot_parent [4];
 
@@ -433,9 +312,9 @@ module probe_window #(
       slot_hit[s] = 1'b0;
       slot_parent[s] = '0;
       for (int k = 3; k >= 0; k--) begin
-        if (return_valid[k] && port_hit[k] && return_slot[k] == 2'(s)) begin
+        if (return_valid[k] && return_hit[k] && return_slot[2*k +: 2] == 2'(s) && !drop_notice[s]) begin
           slot_hit[s] = 1'b1;
-          slot_parent[s] = return_id[k];
+          slot_parent[s] = return_id[18*k +: 18];
         end
       end
     end
@@ -460,23 +339,19 @@ module probe_window #(
   end
 
   // SLOT END
-  // A slot ends once its list is consumed and nothing of it is left in the window, the ports or the pipeline
+  // A slot ends once its list is consumed and nothing of it is left in the window, the push
+  // registers or the crossbar unit, whose status is one cycle late but covers this cycle's pushes
   logic [3:0] in_flight;
   logic [3:0] slot_end;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      in_flight[s] = decoder_busy[s] || error_kill[s];
+      in_flight[s] = decoder_busy[s] || error_kill[s] || slot_busy[s];
       for (int i = 0; i < ENTRIES; i++) begin
         in_flight[s] = in_flight[s] || (window_valid[i] && window_slot[i] == 2'(s));
       end
       for (int k = 0; k < 4; k++) begin
-        in_flight[s] = in_flight[s]
-                    || (candidate_valid[k] && candidate_slot[k] == 2'(s))
-                    || (port_valid[k] && probe_slot[k] == 2'(s))
-                    || (read_valid[k] && read_slot[k] == 2'(s))
-                    || (select_valid[k] && select_slot[k] == 2'(s))
-                    || (return_valid[k] && return_slot[k] == 2'(s));
+        in_flight[s] = in_flight[s] || (push_valid[k] && push_slot[2*k +: 2] == 2'(s));
       end
       slot_end[s] = list_finished[s] && !in_flight[s];
     end
