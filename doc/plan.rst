@@ -98,8 +98,10 @@ count other than 4 needs new goals before the flow goes on.
 Probe pipeline
 ~~~~~~~~~~~~~~
 
-A probe takes six cycles from issue to its lane's hit merge when it meets no
-contention.
+A probe is issued in the first cycle in which it requests its bank from its
+port register. Without contention it is granted in that cycle and its hit is
+merged three cycles later, inside the six cycles that the specification
+allows.
 
 1. Lane register. The probe sits in its port register in the crossbar unit.
 2. Arbitration and select. The probe's bank (ID bits 9:6) goes to the bank's
@@ -116,37 +118,50 @@ Every flop that a grant updates in the cycle of the grant is in the crossbar
 unit: the port registers and their one-hot requests, the queues, the arbiters'
 priority masks, the probes in flight and the port counts. The windows and the
 crossbar unit exchange registered signals only, so the grant loop stays inside
-one unit that is placed in one piece.
+one unit that is placed in one piece. The unit has no clock gates, and the
+core reset clears every valid bit, count and status flop in it.
 
 Each probe port has three places in the crossbar unit: the port register and a
-two-entry queue behind it. Each cycle the unit sends every window, from flops,
-the number of places that each of its ports holds after the cycle's moves,
-and the banks held at the start of the cycle. A port that is empty, granted or
-dropped loads the oldest waiting probe, from its queue or from the window's
-push register, and the rest close up in the queue.
+two-entry queue behind it. A port that is empty, granted or dropped loads the
+oldest waiting probe, from its queue or from the window's push register, and
+the rest close up in the queue. Each cycle the unit sends every window two
+registered figures per port:
 
-The window holds 12 decoded neighbors. Each cycle the window takes the oldest
-entry of each bank. If one of the lane's ports holds that bank, or the window
-pushed it to that port in the last cycle, the entry may go to that port only.
-The oldest entries of the other banks are free, and they go oldest first to
-the ports that have a place and no entry of their own, lowest port first. A
-port has a place when its count and its push register together are below
-three. So the lane's ports never wait on one bank, and the window sees grants
-only through the counts, one cycle late. The pick reads only flops. Each
-entry's order against the other entries of its bank is kept in flops, written
-as neighbors enter the window, so the pick compares no banks.
+* the number of places taken after the cycle's moves, exact, and
+* the banks of the port register, the queue and the incoming push at the start
+  of the cycle, so that a bank which has just left may still be named.
+
+The window holds 12 decoded neighbors and keeps two matrices in flops, written
+as neighbors enter: the order of every entry against every other, and whether
+two entries share a bank. Each cycle the window takes the oldest entry of each
+bank. A bank is held by a port when the unit's registered banks name it or the
+window's push register for that port holds it. The oldest entry of a held bank
+may go to that port only, and a port with several such entries takes the
+oldest. The oldest entries of the other banks are free, and they go oldest
+first to the ports that have a place and no entry of their own, lowest port
+first. A port has a place when its count and its push register together are
+below three. So the lane's ports never wait on one bank, and the window sees
+grants only through the counts, one cycle late. The pick reads only flops and
+the unit's registered figures, which cross up to about 100 um, and its budget
+is the cycle less that wire, about 800 ps.
 
 When a vertex hits or its list fails, the window drops its entries in the same
-cycle and the crossbar unit drops its queued probes and probes in flight one
-cycle later, from the window's registered drop notice. A probe of that vertex
-may still be granted in that cycle. It counts in ``PROBE_COUNT``, and the
-window ignores its hit. The crossbar unit also reports, per vertex slot and
-one cycle late, whether it holds a probe of the slot, and a slot ends only
-when neither the window nor the unit holds one.
+cycle and does not push a pick of that vertex. The crossbar unit drops the
+vertex's waiting probes, port probe and probes in flight one cycle later, from
+the window's registered drop notice, which also covers a push that arrives in
+that cycle. A port probe of the vertex may still be granted in the cycle after
+the hit. It counts in ``PROBE_COUNT``. Every probe of the vertex that was
+granted before the drop returns by the cycle after the hit, and the window
+ignores hits of a slot in the cycle after that slot dropped. The crossbar unit
+also reports, per vertex slot, whether it held a probe of the slot at the
+start of the last cycle, counting the push that it took in that cycle. A slot
+ends only when that report, the window's entries and the window's push
+registers all hold none of it.
 
 When a port loads a probe it also registers the probe's bank as a one-hot
 request, so the 16 arbiters start stage 2 from flops. Each arbiter is a
-round-robin find-first over the 16 ports, built as a parallel prefix.
+round-robin find-first over the 4 x ``LANES`` ports, built as a parallel
+prefix.
 
 Throughput
 ~~~~~~~~~~
@@ -191,8 +206,8 @@ candidates the model gives 8.58, 10.14 and 11.25 probes per cycle at 3, 4 and
 5 lanes (seed 1). At 4 lanes, 29.7% of port-cycles hold a probe that lost
 arbitration to another lane, and that is the limit. The stream runs at 0.85
 beats per cycle, and list latency (0 to 40 cycles) and slot count (3 to 8)
-move the rate by less than 2%. At 5 lanes the rate sits at the goal of 11.25,
-so that count would also need a window of 12.
+move the rate by less than 2%. At 5 lanes that rule gave 11.25 with a window
+of 8 and 11.47 with 12.
 
 Through release 1.0 the RTL held a bank only while a port of it was refused,
 which the model did not try, and measured 9.0 probes per cycle with 8 window
@@ -230,11 +245,18 @@ seeds 1, 2 and 3:
      - 9.42
      - 16
 
-With two places a port's count comes back too late to refill it every cycle,
-and a fourth place adds nothing, so each port has three. Fixed banks per port
-leave ports idle while the window holds entries of other banks. The rule costs
-about 2.5% against release 1.0's model, where 34.5% of port-cycles wait on a
-bank that another lane won, so conflicts between lanes remain the limit.
+The peak column is the peak case, and the workload itself peaks at 14. With
+two places a port's count comes back too late to refill it every cycle, and a
+fourth place adds nothing, so each port has three. Fixed banks per port leave
+ports idle while the window holds entries of other banks. The rule costs about
+2.5% against release 1.0's model. Under it 34.5% of port-cycles wait on a bank
+that another lane won (32.5% under release 1.0's rule), so conflicts between
+lanes remain the limit.
+
+At 5 lanes the rule gives 11.12, 11.18 and 11.15 probes per cycle at seeds 1
+to 3, short of that count's goal of 11.25. A window of 16 does not help, and
+five places per port give 11.28 at seed 1. A 5-lane build would therefore need
+more places per port and new measurements before its goals could be locked.
 
 Timing
 ------
@@ -249,8 +271,8 @@ wire at 0.8 ps/um, 5% OCV and 30 ps of uncertainty.
      - ps
    * - LVT clock to output at the probe port
      - 75
-   * - 120 um to the arbiter block
-     - 96
+   * - about 30 um to the arbiter, inside the crossbar unit
+     - 24
    * - arbiter
      - 200
    * - row and bit select
@@ -262,9 +284,10 @@ wire at 0.8 ps/um, 5% OCV and 30 ps of uncertainty.
    * - OCV on the above, and uncertainty
      - 60
    * - total
-     - about 700
+     - about 630
 
-The grant loop runs from the port register through the arbiter and back into
+Through release 1.0 the ports sat in the windows, 120 um from the arbiters,
+and the same path came to about 700 ps. The grant loop runs from the port register through the arbiter and back into
 the port's hold-or-load mux, all inside the crossbar unit, so it carries only
 the unit's own wire: about 450 ps with 30 um each way. RVT flops would add
 25 ps to each path. The decoder's byte-offset loop and its running-ID add are the
