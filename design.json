@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=peak +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +seed2=12",
       "+test=two_passes +seed=3",
       "+test=malformed +seed=4",
       "+test=reset_load +seed=5",
@@ -67,7 +67,7 @@
       "+test=reset_start +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=registers +seed=10",
-      "+test=backpressure +seed=12"
+      "+test=queues +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

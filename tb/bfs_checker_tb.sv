@@ -100,6 +100,7 @@ module bfs_checker_tb;
   localparam int RNG_TEST = 4;
   localparam int RNG_GLITCH = 5;
   localparam int RNG_ENCODE = 6;
+  localparam int RNG_SPLIT = 7;
 
   longint unsigned rng_state [8];
 
@@ -198,6 +199,17 @@ module bfs_checker_tb;
   longint unsigned load_end_cycle = 0;
   longint unsigned last_result_cycle = 0;
   bit              lists_malformed = 1'b0;
+  int              slot_vertex [8][4];
+  int              lane_requests [8];
+  longint unsigned delivered_unparented = 0;  // neighbors of whole lists with no frontier source
+  int              expected_parent [RANGE_SIZE];  // -1 where any frontier neighbor will do
+  int              probes_min [RANGE_SIZE];
+  int              probes_max [RANGE_SIZE];
+  int              split_gap [RANGE_SIZE];        // -1, or cycles that the list's last beat is held back
+  longint unsigned list_start_cycle [RANGE_SIZE]; // first beat of the vertex's list accepted
+  bit              spaced_lists = 1'b0;
+  int              list_spacing = 80;
+  longint unsigned spacing_origin = 0;
 
   function automatic bit frontier_bit(longint unsigned id);
     if (id >= 64'(SOURCE_COUNT))
@@ -283,8 +295,21 @@ module bfs_checker_tb;
             $display("%t frontier load of pass %0d accepted", $realtime, current_pass);
         end
       end
-    end else if (beat.closes && pass_active && beat.tag[13:10] == 4'(current_pass)) begin
-      open_slot[beat.tag[4:2]][beat.tag[1:0]] = 1'b0;
+    end else begin
+      if (pass_active && beat.tag[13:10] == 4'(current_pass) && beat.tag[9:5] == 5'b0
+          && open_slot[beat.tag[4:2]][beat.tag[1:0]]) begin
+        int offset;
+        offset = slot_vertex[beat.tag[4:2]][beat.tag[1:0]];
+        if (list_start_cycle[offset] == 0)
+          list_start_cycle[offset] = core_cycle;
+      end
+      if (beat.closes && pass_active && beat.tag[13:10] == 4'(current_pass)) begin
+        int offset;
+        offset = slot_vertex[beat.tag[4:2]][beat.tag[1:0]];
+        open_slot[beat.tag[4:2]][beat.tag[1:0]] = 1'b0;
+        if (!frontier_neighbor[offset])
+          delivered_unparented += 64'(neighbors[offset].size());
+      end
     end
   endfunction
 
@@ -327,6 +352,30 @@ module bfs_checker_tb;
       if (list_ready !== ready_before)
         report_error("list_ready changed with list_valid or the beat payload");
       glitch_on = 1'b0;
+    end
+  end
+
+  // RELEASE WATCH
+  longint unsigned reset_edges = 0;            // core edges that sample core_rst_n low
+  longint unsigned release_cycle = 0;          // first cycle out of reset
+  longint unsigned first_ready_cycle = 0;
+  bit              first_ready_waiting = 1'b0; // a beat was on the port in that cycle
+  logic            seen_before = 1'b0;
+  logic            ready_since_release = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      reset_edges <= reset_edges + 1;
+
+    seen_before <= core_seen_2;
+    if (core_seen_2 && !seen_before)
+      release_cycle <= core_cycle;
+    if (!core_seen_2)
+      ready_since_release <= 1'b0;
+    else if (core_judged && !ready_since_release && list_ready) begin
+      ready_since_release <= 1'b1;
+      first_ready_cycle <= core_cycle;
+      first_ready_waiting <= list_valid;
     end
   end
 
@@ -494,6 +543,278 @@ module bfs_checker_tb;
     list_made[offset] = 1'b1;
   endfunction
 
+  // CONTENTION LISTS
+  // Every list of the pass lies in one bank. The lane under test takes a sequence of short
+  // lists, and each other lane takes one long list that ends in a frontier source, so four
+  // ports contend on the bank while the sequence runs and each is granted once in four
+  // cycles. A probe granted at cycle g hits at g + 3, and only the grant at g + 4 follows,
+  // so a list whose first frontier source comes after k others is probed k + 1 or k + 2
+  // times. The other lists of the sequence are probed in full.
+  localparam int POOL_SIZE = 12;
+  localparam int POOL_HIT = 0;
+  localparam int POOL_NONE = 1;
+  localparam int POOL_ONE = 2;
+  localparam int POOL_LAST = 3;
+  localparam int POOL_EMPTY = 4;
+  localparam int LONG_COUNT = 500;
+
+  bit        contention_lists = 1'b0;
+  int        contention_lane = 0;
+  int        contention_bank = 0;
+  int        pool_kind [POOL_SIZE];
+  id_queue_t pool_lists [POOL_SIZE];
+  int        pool_parent [POOL_SIZE];
+  int        pool_min [POOL_SIZE];
+  int        pool_max [POOL_SIZE];
+  int        pool_vertex [POOL_SIZE];
+  id_queue_t long_lists [3];
+  int        long_vertex [3];
+
+  // Short lists follow long ones, so that their probes queue behind the last probes of another vertex
+  function automatic void make_pool(int bank);
+    int order [POOL_SIZE];
+    order = '{POOL_NONE, POOL_ONE, POOL_HIT, POOL_LAST, POOL_NONE, POOL_LAST,
+              POOL_HIT, POOL_ONE, POOL_EMPTY, POOL_HIT, POOL_NONE, POOL_ONE};
+    for (int t = 0; t < POOL_SIZE; t++) begin
+      id_queue_t ids;
+      bit taken [int unsigned];
+      int count;
+      pool_kind[t] = order[t];
+      case (order[t])
+        POOL_HIT:  count = random_range(RNG_GRAPH, 8, 40) + 8;
+        POOL_NONE: count = random_range(RNG_GRAPH, 16, 48);
+        POOL_ONE:  count = 1;
+        POOL_LAST: count = random_range(RNG_GRAPH, 2, 5);
+        default:   count = 0;
+      endcase
+
+      // Rows 16t to 16t + 15, bits 32 to 63
+      ids = {};
+      while (ids.size() < count) begin
+        int unsigned id;
+        id = source_id(16 * t + random_range(RNG_GRAPH, 0, 15), bank, random_range(RNG_GRAPH, 32, 63));
+        if (!taken.exists(id)) begin
+          taken[id] = 1'b1;
+          ids.push_back(id);
+        end
+      end
+      ids.sort();
+
+      pool_parent[t] = -1;
+      pool_min[t] = count;
+      pool_max[t] = count;
+      if (order[t] == POOL_HIT) begin
+        for (int i = count - 8; i < count; i++)
+          set_frontier_bit(ids[i]);
+        pool_parent[t] = int'(ids[count - 8]);
+        pool_min[t] = count - 7;
+        pool_max[t] = count - 6;
+      end else if (order[t] == POOL_ONE || order[t] == POOL_LAST) begin
+        set_frontier_bit(ids[count - 1]);
+        pool_parent[t] = int'(ids[count - 1]);
+      end
+      pool_lists[t] = ids;
+      pool_vertex[t] = -1;
+    end
+
+    // Long lists: bits 10b to 10b + 9, the last source in the frontier
+    for (int b = 0; b < 3; b++) begin
+      id_queue_t ids;
+      bit taken [int unsigned];
+      ids = {};
+      while (ids.size() < LONG_COUNT) begin
+        int unsigned id;
+        id = source_id(random_range(RNG_GRAPH, 0, 255), bank, 10 * b + random_range(RNG_GRAPH, 0, 9));
+        if (!taken.exists(id)) begin
+          taken[id] = 1'b1;
+          ids.push_back(id);
+        end
+      end
+      ids.sort();
+      set_frontier_bit(ids[LONG_COUNT - 1]);
+      long_lists[b] = ids;
+      long_vertex[b] = -1;
+    end
+  endfunction
+
+  function automatic void make_contention_list(int offset, int lane);
+    id_queue_t ids;
+    int stage;
+    stage = lane_stage[lane];
+    lane_stage[lane]++;
+    ids = {};
+    probes_min[offset] = 0;
+    probes_max[offset] = 0;
+    expected_parent[offset] = -1;
+    if (lane == contention_lane) begin
+      if (stage < POOL_SIZE) begin
+        ids = pool_lists[stage];
+        probes_min[offset] = pool_min[stage];
+        probes_max[offset] = pool_max[stage];
+        expected_parent[offset] = pool_parent[stage];
+        pool_vertex[stage] = offset;
+      end
+    end else if (stage == 0) begin
+      int b;
+      b = lane < contention_lane ? lane : lane - 1;
+      ids = long_lists[b];
+      probes_min[offset] = LONG_COUNT;
+      probes_max[offset] = LONG_COUNT;
+      expected_parent[offset] = int'(ids[LONG_COUNT - 1]);
+      long_vertex[b] = offset;
+    end
+    neighbors[offset] = ids;
+    list_made[offset] = 1'b1;
+    frontier_neighbor[offset] = has_frontier_id(ids);
+  endfunction
+
+  // ORDER LISTS
+  // Taken one at a time, so the lane's ports have the banks to themselves. In one bank the
+  // k-th source is probed in the k-th grant, one grant a cycle, and the grant in the cycle
+  // after the hit is the last. So a list is probed up to its first frontier source and four
+  // times more, and that source is the parent. With two banks the first frontier source in
+  // the order of its own bank is the parent.
+  function automatic void make_order_list(int offset, int t);
+    id_queue_t ids;
+    bit taken [int unsigned];
+    int count;
+    int kind;
+    int bank;
+    int other;
+    int first;
+    kind = t % 3;
+    count = random_range(RNG_GRAPH, 12, 40);
+    bank = random_range(RNG_GRAPH, 0, 15);
+    other = (bank + random_range(RNG_GRAPH, 1, 15)) % 16;
+    ids = {};
+    while (ids.size() < count) begin
+      int unsigned id;
+      id = source_id(8 * t + random_range(RNG_GRAPH, 0, 7), kind == 2 && random_chance(RNG_GRAPH, 50) ? other : bank,
+                     random_range(RNG_GRAPH, 0, 63));
+      if (!taken.exists(id)) begin
+        taken[id] = 1'b1;
+        ids.push_back(id);
+      end
+    end
+    ids.sort();
+
+    case (kind)
+      // Every source from position first on is in the frontier
+      0: begin
+        first = random_range(RNG_GRAPH, 0, count - 2);
+        for (int i = first; i < count; i++)
+          set_frontier_bit(ids[i]);
+        probes_max[offset] = first + 5 < count ? first + 5 : count;
+        probes_min[offset] = probes_max[offset];
+      end
+
+      // Only the source at position first is in the frontier
+      1: begin
+        first = random_range(RNG_GRAPH, 0, count - 2);
+        set_frontier_bit(ids[first]);
+        probes_max[offset] = first + 5 < count ? first + 5 : count;
+        probes_min[offset] = probes_max[offset];
+      end
+
+      // Two banks, with the sources of the first bank in the frontier from a random one on
+      default: begin
+        int skip;
+        int seen;
+        skip = 0;
+        for (int i = 0; i < count; i++)
+          if (int'(ids[i] >> 6) % 16 == bank)
+            skip++;
+        skip = skip > 0 ? random_range(RNG_GRAPH, 0, skip - 1) : 0;
+        first = -1;
+        seen = 0;
+        for (int i = 0; i < count; i++)
+          if (int'(ids[i] >> 6) % 16 == bank) begin
+            if (seen == skip && first < 0)
+              first = i;
+            if (first >= 0)
+              set_frontier_bit(ids[i]);
+            seen++;
+          end
+        probes_min[offset] = first >= 0 ? skip + 1 : count;
+        probes_max[offset] = count;
+      end
+    endcase
+
+    if (first >= 0)
+      expected_parent[offset] = int'(ids[first]);
+    neighbors[offset] = ids;
+    list_made[offset] = 1'b1;
+  endfunction
+
+  // PROBE_COUNT between spaced lists, read after a list has ended and before the next begins
+  localparam int SPACED_MAX = 64;
+
+  bit              list_counts = 1'b0;
+  int              spaced_vertex [SPACED_MAX];
+  bit              count_read [SPACED_MAX];
+  logic [31:0]     count_value [SPACED_MAX];
+  longint unsigned count_asked [SPACED_MAX];
+  longint unsigned count_done [SPACED_MAX];
+
+  // RATE LISTS
+  // One long list at a time in two, three or four banks, none in the frontier, so that each
+  // bank is held by one port of the lane and no port waits on another lane.
+  localparam int RATE_LISTS = 3;
+
+  int rate_vertex [RATE_LISTS];
+  int rate_banks [RATE_LISTS];
+  int rate_stage [RATE_LISTS];
+  logic [31:0] list_rate_probes [RATE_LISTS][2];
+  logic [31:0] list_rate_snapshot [RATE_LISTS][2];
+  longint unsigned rate_mark [RATE_LISTS];
+  bit list_rates = 1'b0;
+
+  function automatic void make_rate_list(int offset, int banks, int count);
+    id_queue_t ids;
+    int chosen [4];
+    for (int i = 0; i < 4; i++) begin
+      bit repeated;
+      do begin
+        chosen[i] = random_range(RNG_GRAPH, 0, 15);
+        repeated = 1'b0;
+        for (int j = 0; j < i; j++)
+          if (chosen[j] == chosen[i])
+            repeated = 1'b1;
+      end while (repeated);
+    end
+
+    ids = {};
+    if (banks == 4) begin
+      // Two sources in each bank per row, so any eight sources in a row span the four banks
+      int sorted [$];
+      sorted = {chosen[0], chosen[1], chosen[2], chosen[3]};
+      sorted.sort();
+      for (int row = 0; ids.size() < count; row++)
+        foreach (sorted[i]) begin
+          int low;
+          low = random_range(RNG_GRAPH, 0, 31);
+          ids.push_back(source_id(row, sorted[i], low));
+          ids.push_back(source_id(row, sorted[i], low + random_range(RNG_GRAPH, 1, 32)));
+        end
+    end else begin
+      bit taken [int unsigned];
+      while (ids.size() < count) begin
+        int unsigned id;
+        id = source_id(random_range(RNG_GRAPH, 0, 255), chosen[random_range(RNG_GRAPH, 0, banks - 1)],
+                       random_range(RNG_GRAPH, 0, 63));
+        if (!taken.exists(id)) begin
+          taken[id] = 1'b1;
+          ids.push_back(id);
+        end
+      end
+      ids.sort();
+    end
+    neighbors[offset] = ids;
+    list_made[offset] = 1'b1;
+    probes_min[offset] = count;
+    probes_max[offset] = count;
+  endfunction
+
   function automatic void router_list(int offset, int lane, int slot, int pass);
     byte_queue_t stream;
     longint unsigned deltas[$];
@@ -501,10 +822,25 @@ module bfs_checker_tb;
     logic [13:0] tag;
     tag = {4'(pass), 5'b0, 3'(lane), 2'(slot)};
     ready = core_cycle + 64'(random_range(RNG_ROUTER, list_latency_min, list_latency_max));
+    if (spaced_lists) begin
+      if (list_request_count == 1)
+        spacing_origin = core_cycle;
+      if (ready < spacing_origin + 64'(list_spacing * list_request_count))
+        ready = spacing_origin + 64'(list_spacing * list_request_count);
+      if (list_request_count <= SPACED_MAX)
+        spaced_vertex[list_request_count - 1] = offset;
+    end
     if (bank_lists)
       make_bank_list(offset, lane);
     else if (peak_lists && !list_made[offset])
       make_peak_list(offset, lane);
+
+    // The long lists start first, so that every port of the bank is busy before the sequence
+    if (contention_lists) begin
+      make_contention_list(offset, lane);
+      if (lane == contention_lane)
+        ready += 60;
+    end
 
     // Stray list of another pass with this lane and slot, ahead of the real one
     if (other_pass_pct > 0 && random_chance(RNG_ROUTER, other_pass_pct)) begin
@@ -538,8 +874,16 @@ module bfs_checker_tb;
         push_stream(stream, lane, tag, ready, 1'b1);
       end
       default: begin
-        encode_list(neighbors[offset], scramble_lists, rng_state[RNG_ENCODE], stream);
-        push_stream(stream, lane, tag, ready, 1'b1);
+        if (split_gap[offset] >= 0) begin
+          // The last group alone in the last beat, which comes split_gap cycles late
+          if (!encode_split_list(neighbors[offset], (neighbors[offset].size() - 1) / 4, stream))
+            report_error($sformatf("list of vertex offset %0d cannot be split", offset));
+          push_stream(stream, lane, tag, ready, 1'b1);
+          beat_ring[lane][(ring_head[lane] + ring_count[lane] - 1) % RING_SIZE].ready = ready + 64'(split_gap[offset]);
+        end else begin
+          encode_list(neighbors[offset], scramble_lists, rng_state[RNG_ENCODE], stream);
+          push_stream(stream, lane, tag, ready, 1'b1);
+        end
       end
     endcase
 
@@ -617,6 +961,8 @@ module bfs_checker_tb;
 
     requested[offset] = 1'b1;
     open_slot[lane][slot] = 1'b1;
+    slot_vertex[lane][slot] = offset;
+    lane_requests[lane]++;
     list_request_count++;
     router_list(offset, int'(lane), int'(slot), int'(pass));
   endfunction
@@ -673,6 +1019,9 @@ module bfs_checker_tb;
       report_error($sformatf("result 0x%016h: parent is not a neighbor of the vertex", word));
     if (!frontier_bit(64'(parent)))
       report_error($sformatf("result 0x%016h: parent is not in the frontier", word));
+    if (expected_parent[offset] >= 0 && parent != 32'(expected_parent[offset]))
+      report_error($sformatf("result 0x%016h: parent 0x%05h, expected the first hit 0x%05h", word, parent,
+                             expected_parent[offset]));
 
     reported[offset] = 1'b1;
     reported_before[offset] = 1'b1;
@@ -919,6 +1268,10 @@ module bfs_checker_tb;
       reported_before[v] = 1'b0;
       result_cycle[v] = 0;
       vertex_stage[v] = -1;
+      expected_parent[v] = -1;
+      probes_min[v] = -1;
+      probes_max[v] = -1;
+      split_gap[v] = -1;
     end
   endfunction
 
@@ -1023,6 +1376,268 @@ module bfs_checker_tb;
     return 0;
   endfunction
 
+  // QUEUE-FULL LISTS
+  // Every list falls in the same four banks. A lane keeps one port per bank that it holds,
+  // so each lane fills four ports, and every bank is wanted by all four lanes at once.
+  int queue_banks [4];
+  int id_uses [int unsigned];
+
+  function automatic void choose_queue_banks();
+    for (int i = 0; i < 4; i++) begin
+      bit taken;
+      do begin
+        queue_banks[i] = random_range(RNG_GRAPH, 0, 15);
+        taken = 1'b0;
+        for (int j = 0; j < i; j++)
+          if (queue_banks[j] == queue_banks[i])
+            taken = 1'b1;
+      end while (taken);
+    end
+  endfunction
+
+  function automatic void set_frontier_bit(int unsigned id);
+    frontier[id >> 6][id & 63] = 1'b1;
+  endfunction
+
+  // Sources in the four banks, none of them in the frontier
+  function automatic void make_queue_list(int offset, int count);
+    id_queue_t ids;
+    bit taken [int unsigned];
+    ids = {};
+    while (ids.size() < count) begin
+      int unsigned candidate;
+      candidate = 32'((random_range(RNG_GRAPH, 0, 255) << 10) | (queue_banks[random_range(RNG_GRAPH, 0, 3)] << 6)
+                      | random_range(RNG_GRAPH, 0, 63));
+      if (!frontier_bit(candidate) && !taken.exists(candidate)) begin
+        taken[candidate] = 1'b1;
+        ids.push_back(candidate);
+      end
+    end
+    ids.sort();
+    foreach (ids[i])
+      id_uses[ids[i]] = id_uses.exists(ids[i]) ? id_uses[ids[i]] + 1 : 1;
+    neighbors[offset] = ids;
+    list_made[offset] = 1'b1;
+    probes_min[offset] = count;
+    probes_max[offset] = count;
+  endfunction
+
+  // The source at position becomes the only frontier neighbor of the vertex. When another
+  // list holds that source too, the nearest one in the given direction that no other list
+  // holds is taken instead.
+  function automatic void plant_parent(int offset, int position, int direction);
+    int size;
+    size = neighbors[offset].size();
+    for (int k = 0; k < size; k++) begin
+      int unsigned id;
+      id = neighbors[offset][(position + direction * k + size) % size];
+      if (id_uses[id] == 1) begin
+        set_frontier_bit(id);
+        expected_parent[offset] = int'(id);
+        probes_min[offset] = 1;
+        return;
+      end
+    end
+  endfunction
+
+  // Without hits a vertex has one neighbor, in the frontier, or none in the frontier, so
+  // no probe is dropped and PROBE_COUNT is exact. With hits most lists are long and hit
+  // early, late, in the middle or at their last neighbor while the rest waits in the ports.
+  function automatic void make_queue_lists(bit hits);
+    int kind [RANGE_SIZE];
+    id_uses.delete();
+    for (int v = 0; v < RANGE_SIZE; v++) begin
+      kind[v] = -1;
+      if (!visited_target[v >> 6][v & 63] && !list_made[v]) begin
+        int count;
+        kind[v] = random_range(RNG_GRAPH, 0, 19);
+        if (!hits)
+          count = kind[v] < 5 ? 1 : kind[v] < 7 ? 0 : random_range(RNG_GRAPH, 64, 160);
+        else
+          count = kind[v] < 18 ? random_range(RNG_GRAPH, 64, 160) : random_range(RNG_GRAPH, 1, 6);
+        make_queue_list(v, count);
+      end
+    end
+
+    for (int v = 0; v < RANGE_SIZE; v++) begin
+      int size;
+      size = neighbors[v].size();
+      if (kind[v] < 0)
+        continue;
+      if (!hits && kind[v] < 5)
+        plant_parent(v, 0, 1);
+      else if (hits && kind[v] >= 8 && kind[v] < 14)
+        plant_parent(v, random_range(RNG_GRAPH, 0, 11), 1);
+      else if (hits && (kind[v] == 14 || kind[v] == 15 || kind[v] == 18))
+        plant_parent(v, size - 1, -1);
+      else if (hits && (kind[v] == 16 || kind[v] == 17))
+        plant_parent(v, size / 2, 1);
+    end
+  endfunction
+
+  // The neighbors of whole lists without a parent, less the probes granted so far, give a
+  // floor on the neighbors that the block holds and has not granted. Two cycles of lag in
+  // the count at sixteen probes a cycle are taken off.
+  longint unsigned point_delivered = 0;
+  logic [31:0]     point_probes = '0;
+
+  function automatic int waiting_probes();
+    longint signed waiting;
+    waiting = longint'(point_delivered) - longint'(point_probes) - 32;
+    return waiting > 0 ? int'(waiting) : 0;
+  endfunction
+
+  // CORNER LISTS
+  // Lists that the block takes one at a time, each spaced from the last. List k uses rows
+  // 16k to 16k + 15, so no source is shared between lists.
+  function automatic int unsigned source_id(int row, int bank, int bit_index);
+    return 32'((row << 10) | (bank << 6) | bit_index);
+  endfunction
+
+  function automatic void make_corner_list(int offset, int k);
+    id_queue_t ids;
+    int banks [16];
+    int row;
+    int first_hit;
+    int gaps [6];
+    gaps = '{0, 1, 2, 4, 8, 24};
+    foreach (banks[i])
+      banks[i] = i;
+    for (int i = 15; i > 0; i--) begin
+      int other;
+      int swap;
+      other = random_range(RNG_GRAPH, 0, i);
+      swap = banks[i];
+      banks[i] = banks[other];
+      banks[other] = swap;
+    end
+    row = 16 * k;
+    ids = {};
+    first_hit = -1;
+
+    case (k)
+      // Only frontier neighbor last, pushed with the list end into an empty port
+      0, 1, 2: begin
+        for (int i = 0; i < (k == 0 ? 0 : k == 1 ? 1 : 3); i++)
+          ids.push_back(source_id(row + i, banks[i], random_range(RNG_GRAPH, 0, 63)));
+        ids.push_back(source_id(row + 8, banks[8], random_range(RNG_GRAPH, 0, 63)));
+        first_hit = ids.size() - 1;
+        probes_min[offset] = ids.size();
+        probes_max[offset] = ids.size();
+      end
+
+      // The same alone in a last beat that comes late, after the other probes have left the
+      // ports. Its bank is that of the neighbor before it in every other list.
+      3, 4, 5, 6, 7, 8: begin
+        for (int i = 0; i < 8; i++)
+          ids.push_back(source_id(row + i, banks[i], random_range(RNG_GRAPH, 0, 63)));
+        ids.push_back(source_id(row + 8, k % 2 == 1 ? banks[7] : banks[8], random_range(RNG_GRAPH, 0, 63)));
+        first_hit = 8;
+        split_gap[offset] = gaps[k - 3];
+        probes_min[offset] = 9;
+        probes_max[offset] = 9;
+      end
+
+      // Two frontier neighbors in one bank, granted one after the other
+      9, 10: begin
+        ids.push_back(source_id(row + 8, banks[0], random_range(RNG_GRAPH, 0, 63)));
+        ids.push_back(source_id(row + 9, banks[0], random_range(RNG_GRAPH, 0, 63)));
+        set_frontier_bit(ids[1]);
+        first_hit = 0;
+        probes_min[offset] = 2;
+        probes_max[offset] = 2;
+      end
+
+      // Two frontier neighbors ending one group and starting the next
+      11, 12: begin
+        for (int i = 0; i < 3; i++)
+          ids.push_back(source_id(row + i, banks[i], random_range(RNG_GRAPH, 0, 63)));
+        ids.push_back(source_id(row + 8, banks[3], random_range(RNG_GRAPH, 0, 63)));
+        ids.push_back(source_id(row + 9, banks[4], random_range(RNG_GRAPH, 0, 63)));
+        set_frontier_bit(ids[4]);
+        first_hit = 3;
+        probes_min[offset] = 5;
+        probes_max[offset] = 5;
+      end
+
+      // Eight frontier neighbors in one bank. Grants come one a cycle from the first, whose
+      // hit is merged three cycles later, and none comes after the cycle after the hit.
+      13, 14: begin
+        for (int i = 0; i < 8; i++) begin
+          ids.push_back(source_id(row + 8 + i, banks[0], random_range(RNG_GRAPH, 0, 63)));
+          set_frontier_bit(ids[i]);
+        end
+        first_hit = 0;
+        probes_min[offset] = 2;
+        probes_max[offset] = 5;
+      end
+
+      default: begin
+        for (int i = 0; i < 7; i++)
+          ids.push_back(source_id(row + i, banks[i], random_range(RNG_GRAPH, 0, 63)));
+        probes_min[offset] = 7;
+        probes_max[offset] = 7;
+      end
+    endcase
+
+    if (first_hit >= 0) begin
+      set_frontier_bit(ids[first_hit]);
+      expected_parent[offset] = int'(ids[first_hit]);
+    end
+    neighbors[offset] = ids;
+    list_made[offset] = 1'b1;
+  endfunction
+
+  // PROBE FIGURES
+  function automatic void check_probe_figures(string phase, int peak);
+    longint unsigned low;
+    longint unsigned high;
+    low = 0;
+    high = 0;
+    for (int v = 0; v < RANGE_SIZE; v++)
+      if (requested[v]) begin
+        if (probes_min[v] < 0)
+          report_error($sformatf("%s: vertex offset %0d has no probe bounds", phase, v));
+        low += 64'(probes_min[v]);
+        high += 64'(probes_max[v]);
+      end
+    $display("bench: %s: PROBE_COUNT %0d, expected %0d to %0d, PEAK_PROBES %0d", phase, figure_probes, low, high,
+             figure_peak);
+    if (64'(figure_probes) < low || 64'(figure_probes) > high)
+      report_error($sformatf("%s: PROBE_COUNT %0d, expected %0d to %0d", phase, figure_probes, low, high));
+    check_equal($sformatf("%s: PEAK_PROBES", phase), figure_peak, peak);
+  endfunction
+
+  // Four banks can take four probes a cycle. Held neighbors beyond what the windows, push
+  // registers and ports can hold show that the ports were kept full. A hit empties the
+  // vertex's ports until the window refills them, so passes with hits get a lower floor.
+  localparam int QUEUE_RATE_MIN = 3800;
+  localparam int QUEUE_RATE_HITS_MIN = 3600;
+  localparam int HELD_MIN = LANES * 12 + 4 * LANES + 4 * LANES * 3;
+
+  function automatic int queue_rate(longint unsigned probes, longint unsigned cycles);
+    return cycles > 0 ? int'((1000 * probes) / cycles) : 0;
+  endfunction
+
+  function automatic void check_queue_pass(string phase, bit exact);
+    int rate;
+    rate = queue_rate(64'(rate_probes), 64'(rate_cycles));
+    $display("bench: %s: banks %0d %0d %0d %0d, lists per lane %0d %0d %0d %0d", phase,
+             queue_banks[0], queue_banks[1], queue_banks[2], queue_banks[3],
+             lane_requests[0], lane_requests[1], lane_requests[2], lane_requests[3]);
+    $display("bench: %s: %0d probes in %0d cycles, %0d per 1,000 cycles", phase, rate_probes, rate_cycles, rate);
+    if (rate < (exact ? QUEUE_RATE_MIN : QUEUE_RATE_HITS_MIN))
+      report_error($sformatf("%s: %0d probes per 1,000 cycles, so the four banks were not kept busy", phase, rate));
+
+    // Neighbors dropped after a hit would count as held, so the floor needs passes without hits
+    if (exact) begin
+      $display("bench: %s: at least %0d neighbors held at the end of the window", phase, waiting_probes());
+      if (waiting_probes() < HELD_MIN)
+        report_error($sformatf("%s: only %0d neighbors held, so the ports were not kept full", phase, waiting_probes()));
+    end
+    check_probe_figures(phase, 4);
+  endfunction
+
   // PASS CONTROL
   function automatic void open_pass(int pass);
     pass_active = 1'b1;
@@ -1035,8 +1650,15 @@ module bfs_checker_tb;
       requested[v] = 1'b0;
       reported[v] = 1'b0;
     end
-    foreach (open_slot[l, s])
+    foreach (open_slot[l, s]) begin
       open_slot[l][s] = 1'b0;
+      slot_vertex[l][s] = 0;
+    end
+    foreach (lane_requests[l])
+      lane_requests[l] = 0;
+    foreach (list_start_cycle[v])
+      list_start_cycle[v] = 0;
+    delivered_unparented = 0;
     visited_start = visited_model;
     foreach (next_model[w])
       next_model[w] = '0;
@@ -1071,9 +1693,12 @@ module bfs_checker_tb;
   bit              measure_rate = 1'b0;
   int              rate_probes = 0;
   int              rate_cycles = 0;
+  int              rate_first_requests = 0;  // start of the window, an eighth of the requests when 0
 
   task automatic read_rate_point(output logic [31:0] probes, output logic [31:0] snapshot, output longint unsigned seen);
+    point_delivered = delivered_unparented;
     csr_read_reg(ADDR_PROBE_COUNT, probes);
+    point_probes = probes;
     seen = csr_done_cycle;
     csr_read_reg(ADDR_CYCLE_SNAPSHOT, snapshot);
   endtask
@@ -1106,7 +1731,9 @@ module bfs_checker_tb;
       phase_before = phase;
 
       // Steady-state window between an eighth and three quarters of the requests
-      if (measure_rate && stage < 2 && list_request_count >= (stage == 0 ? expected_requests() / 8 : 3 * expected_requests() / 4)) begin
+      if (measure_rate && stage < 2 && list_request_count >= (stage == 1 ? 3 * expected_requests() / 4 :
+                                                               rate_first_requests > 0 ? rate_first_requests :
+                                                               expected_requests() / 8)) begin
         read_rate_point(probes[stage], snapshot[stage], seen[stage]);
         stage++;
         if (stage == 2) begin
@@ -1122,6 +1749,32 @@ module bfs_checker_tb;
             report_error($sformatf("CYCLE_SNAPSHOT window %0d against %0d bench cycles", window, seen[1] - seen[0]));
         end
       end
+
+      // PROBE_COUNT in the gap after each spaced list
+      if (list_counts)
+        for (int k = 0; k < SPACED_MAX && k < list_request_count; k++)
+          if (!count_read[k] && list_start_cycle[spaced_vertex[k]] != 0
+              && core_cycle >= list_start_cycle[spaced_vertex[k]] + 80) begin
+            count_asked[k] = core_cycle;
+            csr_read_reg(ADDR_PROBE_COUNT, count_value[k]);
+            count_done[k] = csr_done_cycle;
+            count_read[k] = 1'b1;
+          end
+
+      // Two points inside each long list of the rate pass
+      if (list_rates)
+        for (int r = 0; r < RATE_LISTS; r++) begin
+          longint unsigned seen_point;
+          if (rate_stage[r] == 0 && list_start_cycle[rate_vertex[r]] != 0
+              && core_cycle >= list_start_cycle[rate_vertex[r]] + 100) begin
+            read_rate_point(list_rate_probes[r][0], list_rate_snapshot[r][0], seen_point);
+            rate_mark[r] = core_cycle;
+            rate_stage[r] = 1;
+          end else if (rate_stage[r] == 1 && core_cycle >= rate_mark[r] + 200) begin
+            read_rate_point(list_rate_probes[r][1], list_rate_snapshot[r][1], seen_point);
+            rate_stage[r] = 2;
+          end
+        end
 
       if (core_cycle - start_cycle > limit) begin
         report_error($sformatf("pass %0d not done after %0d cycles", current_pass, limit));
@@ -1142,6 +1795,7 @@ module bfs_checker_tb;
   endfunction
 
   int figure_peak = 0;
+  logic [31:0] figure_probes = '0;
 
   task automatic finish_pass_body(input logic [31:0] expected_error, input bit every_word);
     logic [31:0] value;
@@ -1177,6 +1831,7 @@ module bfs_checker_tb;
       report_error($sformatf("CYCLE_COUNT %0d is longer than the pass (%0d)", cycles, done_cycle - start_cycle));
 
     csr_read_reg(ADDR_PROBE_COUNT, probes);
+    figure_probes = probes;
     csr_expect(ADDR_CYCLE_SNAPSHOT, cycles, "CYCLE_SNAPSHOT after the pass");
     if (!lists_malformed && (64'(probes) < probe_low || 64'(probes) > probe_high))
       report_error($sformatf("PROBE_COUNT %0d outside %0d to %0d", probes, probe_low, probe_high));
@@ -1480,6 +2135,31 @@ module bfs_checker_tb;
         if (decoded[i] != 64'(list[i]))
           report_error($sformatf("scrambled list round trip %0d neighbor %0d", c, i));
     end
+
+    // Split lists: the second beat, behind a header of its own, holds the rest of the list
+    for (int c = 0; c < 20; c++) begin
+      id_queue_t list;
+      byte_queue_t stream;
+      byte_queue_t tail;
+      longint unsigned decoded[$];
+      list = {};
+      repeat (9 + c % 4)
+        list.push_back(random_word(RNG_SPLIT) % SOURCE_COUNT);
+      list.sort();
+      if (!encode_split_list(list, 2, stream) || stream.size() != 64)
+        report_error($sformatf("split list %0d not encoded in two beats", c));
+      if (!decode_list(stream, decoded) || decoded.size() != list.size())
+        report_error($sformatf("split list round trip %0d", c));
+      foreach (decoded[i])
+        if (decoded[i] != 64'(list[i]))
+          report_error($sformatf("split list round trip %0d neighbor %0d", c, i));
+      tail = {8'(list.size() - 8), 8'h00, 8'h00, 8'h00, stream[32:63]};
+      if (!decode_list(tail, decoded) || decoded.size() != list.size() - 8)
+        report_error($sformatf("split list %0d: the second beat does not start a group", c));
+      foreach (decoded[i])
+        if (decoded[i] + 64'(list[7]) != 64'(list[8 + i]))
+          report_error($sformatf("split list %0d: the second beat does not start at neighbor 8", c));
+    end
   endtask
 
   // TESTS
@@ -1543,15 +2223,8 @@ module bfs_checker_tb;
       report_error($sformatf("lanes sharing one bank finished %0d cycles apart, so its grants do not rotate", last - first));
   endtask
 
-  task automatic test_backpressure();
-    list_latency_min = 1;
-    list_latency_max = 60;
-    list_gap_pct = 30;
-    req_ready_pct = 60;
-    res_ready_pct = 50;
-    glitch_pct = 25;
-    frontier_shuffle = 1'b1;
-    scramble_lists = 1'b1;
+  task automatic backpressure_pass();
+    int pass;
     choose_unvisited(160, 12);
     make_frontier(5, 1'b0);
     make_lists(0, 60);
@@ -1589,7 +2262,39 @@ module bfs_checker_tb;
         res_hold_low = 1'b0;
       end
     join_none
-    run_pass(random_range(RNG_TEST, 1, 15), 32'h0, 1'b0, 100000);
+    pass = random_range(RNG_TEST, 1, 15);
+    if (pass == current_pass)
+      pass = next_pass_number(pass);
+    run_pass(pass, 32'h0, 1'b0, 100000);
+  endtask
+
+  task automatic test_backpressure();
+    int unsigned second_seed;
+    logic [31:0] value;
+    list_latency_min = 1;
+    list_latency_max = 60;
+    list_gap_pct = 30;
+    req_ready_pct = 60;
+    res_ready_pct = 50;
+    glitch_pct = 25;
+    frontier_shuffle = 1'b1;
+    scramble_lists = 1'b1;
+    backpressure_pass();
+
+    // Core reset, then the same scenario from the second seed
+    if ($value$plusargs("seed2=%d", second_seed)) begin
+      core_reset_pulse(core_reset_min_ns);
+      read_after_core_reset(ADDR_STATUS, value);
+      check_equal("STATUS after the core reset between the two seeds", value, 32'h0);
+      check_reset_values();
+      foreach (rng_state[stream])
+        rng_state[stream] = prng_seed(second_seed, stream);
+      clear_graph();
+      foreach (visited_target[w])
+        visited_target[w] = '1;
+      $display("bench: backpressure again with seed %0d", second_seed);
+      backpressure_pass();
+    end
   endtask
 
   task automatic test_two_passes();
@@ -2283,6 +2988,291 @@ module bfs_checker_tb;
     csr_expect(ADDR_BRIDGE, 32'h0, "BRIDGE after a control reset");
   endtask
 
+  // QUEUE-FULL AND CORNER PASSES
+  task automatic prepare_queue_pass(input bit hits);
+    clear_graph();
+    foreach (visited_target[w])
+      visited_target[w] = '1;
+    choose_unvisited(96, 3);
+    make_frontier(8, 1'b1);
+    choose_queue_banks();
+    make_queue_lists(hits);
+    load_bitmap();
+  endtask
+
+  task automatic run_queue_pass(input int pass, input string phase, input bit exact);
+    measure_rate = 1'b1;
+    rate_first_requests = 24;
+    run_pass(pass, 32'h0, 1'b0, 100000);
+    measure_rate = 1'b0;
+    rate_first_requests = 0;
+    check_queue_pass(phase, exact);
+  endtask
+
+  task automatic test_queue_full();
+    int pass;
+    int corner;
+    set_range_base();
+    pass = random_range(RNG_TEST, 1, 15);
+
+    // Hits while the ports are full, so that waiting probes are dropped
+    prepare_queue_pass(1'b1);
+    run_queue_pass(pass, "hits in full ports", 1'b0);
+
+    // No probe dropped, so PROBE_COUNT is exact
+    prepare_queue_pass(1'b0);
+    pass = next_pass_number(pass);
+    run_queue_pass(pass, "full ports", 1'b1);
+
+    // Corner lists, one at a time
+    clear_graph();
+    foreach (visited_target[w])
+      visited_target[w] = '1;
+    choose_unvisited(16, 1);
+    foreach (frontier[w])
+      frontier[w] = '0;
+    corner = 0;
+    for (int v = 0; v < RANGE_SIZE; v++)
+      if (!visited_target[v >> 6][v & 63]) begin
+        make_corner_list(v, corner);
+        corner++;
+      end
+    load_bitmap();
+    spaced_lists = 1'b1;
+    pass = next_pass_number(pass);
+    run_pass(pass, 32'h0, 1'b0, 100000);
+    spaced_lists = 1'b0;
+    check_probe_figures("corner lists", 4);
+  endtask
+
+  task automatic test_reset_queues();
+    int pass;
+    int requests;
+    int held;
+    int rate;
+    longint unsigned edges;
+    logic [31:0] value;
+    logic [31:0] probes [2];
+    logic [31:0] snapshot [2];
+    longint unsigned seen [2];
+    set_range_base();
+    pass = random_range(RNG_TEST, 1, 15);
+
+    // Full ports, measured over a stretch of the check phase
+    prepare_queue_pass(1'b0);
+    update_frontier_neighbors();
+    start_pass(pass);
+    while (list_request_count < 24)
+      @(posedge core_clk);
+    read_rate_point(probes[0], snapshot[0], seen[0]);
+    repeat (400)
+      @(posedge core_clk);
+    read_rate_point(probes[1], snapshot[1], seen[1]);
+    requests = list_request_count;
+    held = waiting_probes();
+    rate = queue_rate(64'(probes[1] - probes[0]), 64'(snapshot[1] - snapshot[0]));
+    repeat (random_range(RNG_TEST, 0, 7))
+      @(posedge core_clk);
+
+    // Core reset alone at its minimum length. A stale list beat goes to the router once the
+    // block is in reset, so that a beat waits for the first ready cycle.
+    edges = reset_edges;
+    fork
+      core_reset_pulse(core_reset_min_ns);
+      begin
+        byte_queue_t stream;
+        wait (!core_seen_2);
+        decoy_stream(stream);
+        push_stream(stream, QUEUE_EXTRA, {4'(pass), 5'b0, 3'd2, 2'd1}, 0, 1'b0);
+      end
+    join
+    edges = reset_edges - edges;
+    read_after_core_reset(ADDR_STATUS, value);
+    check_equal("STATUS in the first access after a core reset with full ports", value, 32'h0);
+
+    $display("bench: reset with full ports: %0d probes per 1,000 cycles over %0d cycles before it, at least %0d neighbors held",
+             rate, snapshot[1] - snapshot[0], held);
+    $display("bench: reset with full ports: %0d of %0d lists requested, core_rst_n low for %0d core edges",
+             requests, expected_requests(), edges);
+    $display("bench: reset with full ports: list_ready first high %0d cycles after the release, beat waiting %0d",
+             first_ready_cycle - release_cycle, first_ready_waiting);
+    if (edges != 64)
+      report_error($sformatf("core reset held for %0d core edges, not its minimum of 64", edges));
+    if (rate < QUEUE_RATE_MIN || held < HELD_MIN || requests >= expected_requests())
+      report_error($sformatf("core reset came at %0d probes per 1,000 cycles with %0d neighbors held and %0d of %0d lists requested",
+                             rate, held, requests, expected_requests()));
+    if (!ready_since_release || !first_ready_waiting)
+      report_error("no list beat waited for the first ready cycle after the core reset");
+
+    // No stale probe is granted after the release, and nothing is counted
+    check_reset_values();
+
+    // A whole pass in the same banks with a new pass number. A stale probe or credit shows
+    // in the exact PROBE_COUNT, a stale result as a vertex or parent that the new lists do
+    // not hold.
+    visited_target = visited_start;
+    for (int v = 0; v < RANGE_SIZE; v++)
+      if (reported_before[v])
+        visited_target[v >> 6][v & 63] = 1'b1;
+    clear_graph();
+    make_frontier(8, 1'b1);
+    make_queue_lists(1'b0);
+    csr_write_reg(ADDR_RANGE_BASE, range_base);
+    load_bitmap();
+    pass = next_pass_number(pass);
+    run_queue_pass(pass, "pass after the reset", 1'b1);
+  endtask
+
+  // CONTENTION, ORDER AND RATE PASSES
+  function automatic void clear_pass_graph(int unvisited);
+    clear_graph();
+    foreach (visited_target[w])
+      visited_target[w] = '1;
+    choose_unvisited(unvisited, 1);
+    foreach (frontier[w])
+      frontier[w] = '0;
+  endfunction
+
+  task automatic run_contention_pass(input int lane);
+    longint unsigned long_end;
+    int used;
+    clear_pass_graph(3 * SLOTS + POOL_SIZE);
+    contention_lane = lane;
+    contention_bank = random_range(RNG_GRAPH, 0, 15);
+    make_pool(contention_bank);
+    foreach (lane_stage[l])
+      lane_stage[l] = 0;
+    contention_lists = 1'b1;
+    load_bitmap();
+    run_pass(next_pass_number(current_pass), 32'h0, 1'b0, 100000);
+    contention_lists = 1'b0;
+
+    // The bounds hold only while the three long lists keep their ports busy
+    long_end = '1;
+    for (int b = 0; b < 3; b++)
+      if (long_vertex[b] < 0)
+        report_error($sformatf("lane %0d under test: a long list was never asked for", lane));
+      else if (result_cycle[long_vertex[b]] < long_end)
+        long_end = result_cycle[long_vertex[b]];
+    used = 0;
+    for (int t = 0; t < POOL_SIZE; t++)
+      if (pool_vertex[t] >= 0) begin
+        used++;
+        if (pool_kind[t] == POOL_HIT && result_cycle[pool_vertex[t]] + 4 > long_end)
+          report_error($sformatf("lane %0d under test: list %0d hit at cycle %0d, after the contention ended at %0d",
+                                 lane, t, result_cycle[pool_vertex[t]], long_end));
+      end
+    $display("bench: lane %0d under test in bank %0d: %0d of %0d short lists, contention until cycle %0d, lists per lane %0d %0d %0d %0d",
+             lane, contention_bank, used, POOL_SIZE, long_end, lane_requests[0], lane_requests[1], lane_requests[2],
+             lane_requests[3]);
+    if (used < POOL_SIZE)
+      report_error($sformatf("lane %0d under test took only %0d short lists", lane, used));
+    check_probe_figures($sformatf("lane %0d under test", lane), 1);
+  endtask
+
+  task automatic run_order_pass();
+    int t;
+    int checked;
+    clear_pass_graph(32);
+    t = 0;
+    for (int v = 0; v < RANGE_SIZE; v++)
+      if (!visited_target[v >> 6][v & 63]) begin
+        make_order_list(v, t);
+        t++;
+      end
+    load_bitmap();
+    foreach (count_read[k])
+      count_read[k] = 1'b0;
+    spaced_lists = 1'b1;
+    list_spacing = 200;
+    list_counts = 1'b1;
+    run_pass(next_pass_number(current_pass), 32'h0, 1'b0, 100000);
+    spaced_lists = 1'b0;
+    list_spacing = 80;
+    list_counts = 1'b0;
+    check_probe_figures("lists one at a time", 2);
+
+    // Each list on its own, where the read came after its result and before the next list
+    checked = 0;
+    for (int k = 0; k < t; k++) begin
+      int v;
+      logic [31:0] previous;
+      v = spaced_vertex[k];
+      previous = k == 0 ? 32'h0 : count_value[k - 1];
+      if (!count_read[k] || (k > 0 && !count_read[k - 1]) || !reported[v] || result_cycle[v] >= count_asked[k]
+          || (k + 1 < t && count_done[k] >= list_start_cycle[spaced_vertex[k + 1]])
+          || (k > 0 && count_done[k - 1] >= list_start_cycle[v]))
+        continue;
+      checked++;
+      if (count_value[k] - previous < 32'(probes_min[v]) || count_value[k] - previous > 32'(probes_max[v]))
+        report_error($sformatf("list %0d of %0d sources probed %0d times, expected %0d to %0d", k,
+                               neighbors[v].size(), count_value[k] - previous, probes_min[v], probes_max[v]));
+    end
+    $display("bench: lists one at a time: PROBE_COUNT checked for %0d of %0d lists on their own", checked, t);
+    if (checked < t - 2)
+      report_error($sformatf("PROBE_COUNT read between lists for only %0d of %0d lists", checked, t));
+  endtask
+
+  // Probes per 1,000 cycles that one lane keeps up in two, three and four banks. These are
+  // about 5% under the figures of the design, which the decoder limits in four banks and the
+  // mix of banks in the window limits in two and three.
+  localparam int LANE_RATE_MIN [5] = '{0, 0, 1850, 2400, 3000};
+
+  task automatic run_rate_pass();
+    int r;
+    clear_pass_graph(RATE_LISTS);
+    r = 0;
+    for (int v = 0; v < RANGE_SIZE; v++)
+      if (!visited_target[v >> 6][v & 63]) begin
+        rate_banks[r] = 4 - r;
+        make_rate_list(v, rate_banks[r], r == 0 ? 2000 : r == 1 ? 1800 : 1400);
+        rate_vertex[r] = v;
+        rate_stage[r] = 0;
+        r++;
+      end
+    load_bitmap();
+    spaced_lists = 1'b1;
+    list_spacing = 800;
+    list_rates = 1'b1;
+    run_pass(next_pass_number(current_pass), 32'h0, 1'b0, 100000);
+    spaced_lists = 1'b0;
+    list_spacing = 80;
+    list_rates = 1'b0;
+
+    // Both points must fall inside the list, which the lists before it bound
+    for (r = 0; r < RATE_LISTS; r++) begin
+      longint unsigned earlier;
+      int rate;
+      earlier = 0;
+      for (int other = 0; other < RATE_LISTS; other++)
+        if (list_start_cycle[rate_vertex[other]] < list_start_cycle[rate_vertex[r]])
+          earlier += 64'(neighbors[rate_vertex[other]].size());
+      if (rate_stage[r] != 2) begin
+        report_error($sformatf("list in %0d banks: no rate window", rate_banks[r]));
+        continue;
+      end
+      rate = queue_rate(64'(list_rate_probes[r][1] - list_rate_probes[r][0]), 64'(list_rate_snapshot[r][1] - list_rate_snapshot[r][0]));
+      $display("bench: one lane in %0d banks: %0d probes in %0d cycles, %0d per 1,000 cycles", rate_banks[r],
+               list_rate_probes[r][1] - list_rate_probes[r][0], list_rate_snapshot[r][1] - list_rate_snapshot[r][0], rate);
+      if (64'(list_rate_probes[r][0]) <= earlier || 64'(list_rate_probes[r][1]) >= earlier + 64'(neighbors[rate_vertex[r]].size()))
+        report_error($sformatf("list in %0d banks: rate window at PROBE_COUNT %0d to %0d, outside the list", rate_banks[r],
+                               list_rate_probes[r][0], list_rate_probes[r][1]));
+      else if (rate < LANE_RATE_MIN[rate_banks[r]])
+        report_error($sformatf("one lane in %0d banks: %0d probes per 1,000 cycles, so its ports waited on each other",
+                               rate_banks[r], rate));
+    end
+    check_probe_figures("long lists one at a time", 4);
+  endtask
+
+  task automatic test_queues();
+    test_queue_full();
+    test_reset_queues();
+    for (int lane = 0; lane < LANES; lane++)
+      run_contention_pass(lane);
+    run_order_pass();
+    run_rate_pass();
+  endtask
+
   // MAIN
   initial begin
     longint unsigned watchdog_ns;
@@ -2353,6 +3343,7 @@ module bfs_checker_tb;
       "reset_start":  test_reset_in_start();
       "reset_sweep":  test_reset_sweep();
       "registers":    test_registers();
+      "queues":       test_queues();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -138,6 +138,56 @@ package bfs_checker_tb_pkg;
     encode_deltas(deltas, ids.size(), scramble, state, stream);
   endfunction
 
+  // Plain encoding in which group split_group starts a new beat. The deltas of the groups
+  // ahead of it are widened to fill the beat before it. Returns 0 when they cannot fill it.
+  function automatic bit encode_split_list(input id_queue_t ids, input int split_group,
+                                           output byte_queue_t stream);
+    longint unsigned deltas[$];
+    int lengths[$];
+    int size;
+    int missing;
+    ids_to_deltas(ids, deltas);
+    stream = {};
+    if (4 * split_group >= deltas.size())
+      return 0;
+
+    lengths = {};
+    size = 4 + split_group;
+    foreach (deltas[k]) begin
+      lengths.push_back(delta_bytes(deltas[k]));
+      if (k < 4 * split_group)
+        size += lengths[k];
+    end
+    missing = (32 - size % 32) % 32;
+    for (int k = 0; k < 4 * split_group && missing > 0; k++) begin
+      int added;
+      added = 4 - lengths[k] < missing ? 4 - lengths[k] : missing;
+      lengths[k] += added;
+      missing -= added;
+    end
+    if (missing > 0)
+      return 0;
+
+    stream.push_back(8'(ids.size()));
+    stream.push_back(8'(ids.size() >> 8));
+    stream.push_back(8'h00);
+    stream.push_back(8'h00);
+    for (int g = 0; g < (deltas.size() + 3) / 4; g++) begin
+      byte unsigned tag;
+      tag = 0;
+      for (int j = 0; j < 4; j++)
+        if (4 * g + j < deltas.size())
+          tag = tag | byte'((lengths[4 * g + j] - 1) << (2 * j));
+      stream.push_back(tag);
+      for (int j = 0; j < 4 && 4 * g + j < deltas.size(); j++)
+        for (int b = 0; b < lengths[4 * g + j]; b++)
+          stream.push_back(8'(deltas[4 * g + j] >> (8 * b)));
+    end
+    while (stream.size() % 32 != 0)
+      stream.push_back(8'h00);
+    return 1;
+  endfunction
+
   // Reference decoder. Returns 1 when the stream is well formed: the last counted
   // byte lies in the last beat and every neighbor is below 2^18.
   function automatic bit decode_list(input byte_queue_t stream, output longint unsigned ids[$]);
