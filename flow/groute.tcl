@@ -30,14 +30,20 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
+    # Slew and capacitance are repaired on the extraction's values for a wire between two
+    # neighbours. With the platform's values, extraction read run r29's slew misses 1.30 times
+    # the estimate. The new values read 20 to 40% high where routes are sparse, so timing repair
+    # goes back to the platform's, which came within 4% of the extracted capacitance on run r05.
+    # A 20% slew and capacitance margin here (runs r12 and r14) left the incremental global route
+    # after hold repair in congestion (GRT-0116), so repair aims at the limits themselves.
+    source flow/wire_rc_route.tcl
     estimate_parasitics -global_routing
     global_route -start_incremental
-    # A 20% slew and capacitance margin here (runs r12 and r14) left the incremental global route
-    # after hold repair in congestion (GRT-0116), so repair aims at the limits themselves
     repair_design
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 
+    source flow/wire_rc.tcl
     estimate_parasitics -global_routing
     global_route -start_incremental
     # The worst endpoint first and on, which lifts the rest through shared paths. Repair of every
@@ -61,6 +67,11 @@ foreach {corner path_delay} {ss max ff min} {
         -fields {slew capacitance fanout} -digits 1 > $report_dir/groute_${corner}_${path_delay}.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+source flow/wire_rc_route.tcl
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $report_dir/groute_electrical_calibrated.rpt
+source flow/wire_rc.tcl
+estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $report_dir/groute_skew.rpt
 
 # core_clk at every flop and macro clock pin, on the global-route parasitics at the slow corner
