@@ -528,3 +528,76 @@ flow that has not run yet.
        left after the swaps gets one cell of its data path at a slower
        flavour, where the cell has 100 ps of setup slack (r27).
      - runs r23 to r29 (``r23_route_repair.rst``); the slew class stays open
+   * - DR48
+     - Run r29: setup -79.4 ps at SS on 178 endpoints. The grant loop (166
+       flop endpoints, -51.3 ps) ran from the port registers in the windows
+       to the arbiters and back, about 200 um each way, with its flops on
+       different clock leaves, and the forward path to the far banks'
+       address pins (12 endpoints) ran from arbiters at x = 214 um.
+     - high
+     - Every flop that a grant updates moves into one crossbar unit: the
+       probe ports, a two-entry queue per port, the arbiters and the probes
+       in flight. The windows see grants one cycle late, through registered
+       counts and banks. The reference model gives 10.19, 10.16 and 10.13
+       probes a cycle on seeds 1 to 3 (old rule 10.43), peak 16. The unit
+       is placed in the middle of the banks' address pins and fed from a
+       clock tap of its own.
+     - every bench run; ``test=queues``; the floorplan check's
+       crossbar reach and extent; run r30
+   * - DR49
+     - The last probe of a list moves from the window's push register into
+       an empty port in the cycle in which the list ends. Neither the
+       window's entries nor the unit's ports hold it at that edge, so the
+       slot could end with the probe in flight and its hit lost.
+     - high
+     - The unit's per-slot report counts the push it takes in that cycle,
+       and a slot ends only when the report, the window's entries and its
+       push registers hold none of the slot.
+     - ``test=queues``
+   * - DR50
+     - A pick of a vertex made in the cycle of its hit is pushed in the
+       next cycle, after the unit has dropped the vertex, and is then
+       issued as a stale probe.
+     - medium
+     - The window does not push a pick of a vertex that drops in that
+       cycle, and the unit's drop also covers a push arriving in its cycle.
+     - ``test=queues``, ``test=workload``
+   * - DR51
+     - Two probes of one vertex granted one cycle apart both hit. The second
+       hit arrives after the vertex has ended and merges into whatever the
+       slot holds next.
+     - medium
+     - The window ignores hits of a slot in the cycle after that slot
+       dropped. The second probe counts in ``PROBE_COUNT``.
+     - ``test=queues``
+   * - DR52
+     - The model's five-lane rate (11.12, 11.18 and 11.15 on seeds 1 to 3)
+       falls short of the 11.25 probes a cycle that five lanes must carry.
+     - medium
+     - The plan states it. A five-lane build needs five places per port
+       (11.28 in the model). The released build has four lanes.
+     - reference model only; no five-lane build was run
+   * - DR53
+     - Queue flops behind a clock gate whose enable opens only on a push or
+       a pop keep their valid bits through a core reset, so a stale probe
+       is issued in the next pass.
+     - medium
+     - The crossbar unit has no clock gates, and the core reset clears
+       every valid bit, count and status flop in it.
+     - ``test=queues``, four-state simulation after reset
+   * - DR54
+     - The window's age order was kept per bank only, so the oldest free
+       leader across banks could not be found.
+     - low
+     - The window keeps a full age matrix over its 12 entries as well as the
+       same-bank matrix.
+     - ``test=workload`` (rate), ``test=queues``
+   * - DR55
+     - The model's view of the unit's banks differed from the plan's
+       registered view, so the model's rate might not be the design's.
+     - low
+     - The model reads the banks of the current and the last cycle, which is
+       exactly the registered start-of-cycle view of the RTL. The plan
+       states the view.
+     - reference model's self-test; ``test=workload`` rate against the
+       model

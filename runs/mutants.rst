@@ -165,3 +165,51 @@ instead on the control side, which drops its request within three control
 cycles of seeing the core reset, well inside the reset's minimum length of
 64 ns. The reset sweep's writes, with ``csr_req`` held past the release in
 every third one, confirm it.
+
+Crossbar unit
+-------------
+
+The crossbar unit (commit 4d4f59a, DR48) changed the text of the probe
+window and replaced the crossbar, so the draw moved again. We ran the same
+check, with ``-j 4``, before and after the bench's ``queues`` run and its
+merged ``backpressure`` run (commit 81b5709).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs
+     - lines, branches
+     - all modules
+     - control logic
+   * - commit 4d4f59a
+     - 16 items pass
+     - 100%, 99.4%
+     - 25 of 30 (fails the bar of 26)
+     - 17 of 20
+   * - commit 81b5709
+     - 16 items pass
+     - 100%, 99.4%
+     - 27 of 30
+     - 17 of 20
+
+The new run caught mutant 2 (a probe in a port's second queue place that
+survives its vertex's drop) and mutant 27 (a window's pick of a bank that
+another of its ports holds), both through the exact ``PROBE_COUNT`` of lists
+in one bank. These survive:
+
+* Mutants 0, 25 and 107 change the window's age and same-bank matrices for
+  one pair of entries. The per-bank order of the one-bank and two-bank lists
+  in ``test=queues`` did not show them, so the pairs they touch are not
+  reached with the order mattering. They can lower the rate only.
+* Mutant 19 inverts the second queue place's valid bit in the per-slot
+  report. The short lists that ``test=queues`` queues behind long ones aim at
+  it, and did not show it: a slot ends early only when its last probe waits
+  in the second place behind two probes of other slots, with none of it in
+  the window. We have not analysed further whether the bench reaches that
+  state.
+* Mutant 97 updates a bank's round-robin mask in cycles without a request to
+  that bank. It moves one grant by one cycle at most after an idle cycle,
+  and the specification leaves the order of grants free.
+* Mutant 99 holds bit 31 of ``REQUEST_COUNT`` at 0, which needs 2\ :sup:`31`
+  list requests.
