@@ -212,14 +212,18 @@ module probe_crossbar #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (port_stays[p]) begin
-        queue_id[p]   <= all_id[p];
-        queue_slot[p] <= all_slot[p];
-      end else begin
-        port_id[p]    <= first_id[p];
-        port_slot[p]  <= first_slot[p];
-        queue_id[p]   <= rest_id[p];
-        queue_slot[p] <= rest_slot[p];
+      for (int place = 0; place < 2; place++) begin
+        if (port_stays[p]) begin
+          queue_id[p][place]   <= all_id[p][place];
+          queue_slot[p][place] <= all_slot[p][place];
+        end else begin
+          queue_id[p][place]   <= rest_id[p][place];
+          queue_slot[p][place] <= rest_slot[p][place];
+        end
+      end
+      if (!port_stays[p]) begin
+        port_id[p]   <= first_id[p];
+        port_slot[p] <= first_slot[p];
       end
     end
   end
