@@ -53,7 +53,7 @@ $(STAMPS)/cts.hash: $(BUILD_DIR)/5_place.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(STAMPS)/groute.hash: $(BUILD_DIR)/6_1_cts.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/6_1_cts.odb flow/groute.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call content_stamp,$(BUILD_DIR)/6_1_cts.odb flow/groute.tcl flow/wire_rc_route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(STAMPS)/droute.hash: $(BUILD_DIR)/6_2_groute.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/6_2_groute.odb flow/droute.tcl $(FLOW_COMMON))
@@ -241,11 +241,19 @@ clean-flow:
 
 FORCE:
 
-# The floorplan check must reject a generated floorplan with a macro in the notch
-check-floorplan-bad: $(BUILD_DIR)/2_floorplan.odb
+# The floorplan check must reject a generated floorplan with a macro in the notch, and a placement
+# with the crossbar unit far from the banks
+check-floorplan-bad: $(BUILD_DIR)/2_floorplan.odb $(LOGS)/5_1_global.log
 	$(OPENROAD) tests/cases/bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	@if $(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/cases/bad_floorplan.odb --no-chains; then \
 		echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	$(OPENROAD) tests/cases/bad_crossbar.tcl > $(LOGS)/bad_crossbar.log 2>&1
+	@$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/cases/bad_crossbar.odb --legal > $(LOGS)/bad_crossbar_check.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "check_floorplan.py passed a crossbar unit far from the banks"; exit 1; fi; \
+	grep -q "from the crossbar unit" $(LOGS)/bad_crossbar_check.log || { echo "the crossbar reach check did not fail"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/cases/bad_crossbar_spread.odb --legal > $(LOGS)/bad_crossbar_spread_check.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "check_floorplan.py passed a spread crossbar unit"; exit 1; fi; \
+	grep -q "crossbar unit spans" $(LOGS)/bad_crossbar_spread_check.log || { echo "the crossbar extent check did not fail"; exit 1; }
 
 # TEST COMMAND
 # The checks that every landing runs: the bench, its coverage and its mutants on the RTL, the flow through global

@@ -20,6 +20,7 @@ set clock_gate_span 40
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_fanout 24
 set clock_leaf_span 50
+set crossbar_pattern {u_crossbar.*}
 set clock_tap_buffer BUFx24_ASAP7_75t_L
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
 # Each tap's leaf drivers are split in 4 and then in 8, about a dozen to a branch buffer
@@ -199,27 +200,44 @@ foreach gate $gates {
 puts "cts: [llength $gates] clock gates resized to $clock_gate_cell, $clones clones added"
 
 # FREE FLOPS
+# The crossbar unit's flops get leaves of their own, under a tap of their own, so that the grant
+# loop's launch and capture share the clock path down to that tap
 set flops {}
+set crossbar_flops {}
 foreach iterm [$tree_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $gate_master} {
         lassign [$iterm getAvgXY] found x y
-        lappend flops [list $iterm $x $y]
+        if {[string match $crossbar_pattern [[$iterm getInst] getName]]} {
+            lappend crossbar_flops [list $iterm $x $y]
+        } else {
+            lappend flops [list $iterm $x $y]
+        }
     }
 }
 set index 0
-foreach group [split_loads $flops $clock_leaf_fanout [expr {$clock_leaf_span * $dbu}]] {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] clkleaf_$index]
-    set net [new_clock_net clknet_leaf_$index]
-    [$buffer findITerm Y] connect $net
-    foreach flop $group {
-        [lindex $flop 0] disconnect
-        [lindex $flop 0] connect $net
+set crossbar_drivers {}
+foreach {kind loads} [list other $flops crossbar $crossbar_flops] {
+    foreach group [split_loads $loads $clock_leaf_fanout [expr {$clock_leaf_span * $dbu}]] {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] clkleaf_$index]
+        set net [new_clock_net clknet_leaf_$index]
+        [$buffer findITerm Y] connect $net
+        foreach flop $group {
+            [lindex $flop 0] disconnect
+            [lindex $flop 0] connect $net
+        }
+        place_cell $buffer {*}[load_centre $group]
+        if {$kind eq "crossbar"} {
+            lappend crossbar_drivers [list [$buffer findITerm A] {*}[load_centre $group]]
+        } else {
+            lappend leaf_drivers [list [$buffer findITerm A] {*}[load_centre $group]]
+        }
+        incr index
     }
-    place_cell $buffer {*}[load_centre $group]
-    lappend leaf_drivers [list [$buffer findITerm A] {*}[load_centre $group]]
-    incr index
 }
-puts "cts: [llength $flops] free flops on $index leaf buffers"
+if {![llength $crossbar_flops]} {
+    error "cts: no flop matches $crossbar_pattern"
+}
+puts "cts: [llength $flops] free flops and [llength $crossbar_flops] crossbar flops on $index leaf buffers"
 
 # MACRO LEAF BUFFERS
 foreach iterm $macro_clock_pins {
@@ -247,7 +265,7 @@ set_wire_rc -clock -resistance 1.22e-02 -capacitance 1.62e-01
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 $tree_net setNonDefaultRule $trunk_rule
 
-set region_loads [dict create north {} banks {} east {}]
+set region_loads [dict create north {} banks {} east {} crossbar $crossbar_drivers]
 foreach item $leaf_drivers {
     lassign $item iterm x y
     if {$y > $notch_y} {
@@ -258,6 +276,7 @@ foreach item $leaf_drivers {
         dict lappend region_loads banks $item
     }
 }
+lappend leaf_drivers {*}$crossbar_drivers
 
 # BRANCHES
 # Below each tap the leaf drivers are split by location, in quarters and then in eighths, so that

@@ -16,6 +16,52 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# CROSSBAR UNIT
+# The crossbar unit's flops are held in a block in the middle of the banks' address pins while the
+# rest is placed, in the order that a placement by wirelength gives them. Left free, the unit went
+# to x = 125 to 250 um, east of every bank, after the windows' logic that fills the free east arm
+# (run r30a), and its forward path to bank 9 missed by 379 ps. From the block every address pin
+# lies within the forward budget's 160 um. The placer's regions fail on this core (run r13b), so
+# the flops are held in place instead and freed again after global placement.
+global_placement -density $place_density
+set crossbar_box {85.05 119.07 135.0 140.67}
+set crossbar_flops {}
+foreach inst [$block getInsts] {
+    if {[string match u_crossbar.* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend crossbar_flops [list $inst $x $y]
+    }
+}
+if {![llength $crossbar_flops]} {
+    error "place: no cell of the crossbar unit"
+}
+lassign [lmap edge $crossbar_box {expr {round($edge * $dbu)}}] box_x0 box_y0 box_x1 box_y1
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_height [$row_site getHeight]
+set site_width [$row_site getWidth]
+set rows [expr {($box_y1 - $box_y0) / $row_height}]
+set per_row [expr {int(ceil([llength $crossbar_flops] / double($rows)))}]
+set crossbar_flops [lsort -integer -index 2 $crossbar_flops]
+set row 0
+for {set first 0} {$first < [llength $crossbar_flops]} {incr first $per_row} {
+    set chunk [lsort -integer -index 1 [lrange $crossbar_flops $first [expr {$first + $per_row - 1}]]]
+    set width 0
+    foreach item $chunk {
+        incr width [[[lindex $item 0] getMaster] getWidth]
+    }
+    set gap [expr {max(0, ($box_x1 - $box_x0 - $width) / [llength $chunk])}]
+    set x $box_x0
+    foreach item $chunk {
+        set inst [lindex $item 0]
+        set x [expr {($x + $site_width / 2) / $site_width * $site_width}]
+        $inst setLocation $x [expr {$box_y0 + $row * $row_height}]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+    }
+    incr row
+}
+puts "place: [llength $crossbar_flops] crossbar flops held in $row rows of $per_row"
+
 # GLOBAL PLACEMENT
 # A run that stops here (STOP_AFTER_GLOBAL) feeds only the checks of constraints, macros, supplies
 # and scan, which do not read the timing weights. It places by wirelength alone, in about a minute
@@ -25,6 +71,9 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 } else {
     global_placement -timing_driven -density $place_density \
         -timing_driven_net_reweight_overflow $timing_reweight_overflow
+}
+foreach item $crossbar_flops {
+    [lindex $item 0] setPlacementStatus PLACED
 }
 
 # SCAN CHAINS
@@ -257,10 +306,10 @@ foreach {corner path_delay} {ss max ff min} {
 }
 
 # Stage 2 of the probe pipeline: the forward path into the bank address pins and the grant loop
-# back into the lanes' probe ports
+# inside the crossbar unit
 report_checks -scenes ss -path_delay max -to [get_pins g_bank*u_macro/addr_in*] \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/place_stage2_forward.rpt
-report_checks -scenes ss -path_delay max -from [get_cells g_lane*u_window.*] -to [get_pins g_lane*u_window.*/D] \
+report_checks -scenes ss -path_delay max -from [get_cells u_crossbar.*] -to [get_pins u_crossbar.*/D] \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/place_stage2_grant.rpt
 
 report_worst_slack -max -digits 1

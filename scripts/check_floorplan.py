@@ -9,6 +9,9 @@ MAX_UTILIZATION = 0.70
 MIN_CHANNEL_UM = 14.0
 GRID_X_UM = 0.054
 GRID_Y_UM = 0.270
+CROSSBAR_PREFIX = "u_crossbar."
+FORWARD_REACH_UM = 160.0
+CROSSBAR_EXTENT_UM = 80.0
 
 # Edge and span of each interface, by port-name prefix
 PIN_SIDES = [
@@ -219,6 +222,34 @@ class Checker:
                     self.fail(f"cell {inst.getName()} inside the halo of {name}")
                     break
 
+    def crossbar(self):
+        # The forward budget runs from the crossbar unit to every bank address pin
+        flops = [inst for inst in self.block.getInsts()
+                 if inst.getName().startswith(CROSSBAR_PREFIX) and inst.isPlaced()
+                 and inst.getMaster().getName().startswith(("SDFH", "DFF"))]
+        pins = []
+        for inst in self.block.getInsts():
+            if inst.getMaster().getName() != "fakeram_256x64":
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getName().startswith("addr_in"):
+                    box = iterm.getBBox()
+                    pins.append((self.um((box.xMin() + box.xMax()) / 2), self.um((box.yMin() + box.yMax()) / 2)))
+        if not flops or len(pins) != 16 * 8:
+            self.fail(f"crossbar unit: {len(flops)} placed flops, {len(pins)} bank address pins")
+            return
+        xs = sorted(self.um(inst.getLocation()[0]) for inst in flops)
+        ys = sorted(self.um(inst.getLocation()[1]) for inst in flops)
+        width, height = xs[-1] - xs[0], ys[-1] - ys[0]
+        centre_x, centre_y = sum(xs) / len(xs), sum(ys) / len(ys)
+        reach = max(abs(px - centre_x) + abs(py - centre_y) for px, py in pins)
+        print(f"crossbar unit: {len(flops)} flops in x {xs[0]:.1f} to {xs[-1]:.1f}, y {ys[0]:.1f} to {ys[-1]:.1f} um, "
+              f"centre ({centre_x:.1f}, {centre_y:.1f}), farthest address pin {reach:.1f} um from the centre")
+        if max(width, height) > CROSSBAR_EXTENT_UM:
+            self.fail(f"crossbar unit spans {width:.1f} x {height:.1f} um, above {CROSSBAR_EXTENT_UM}")
+        if reach > FORWARD_REACH_UM:
+            self.fail(f"a bank address pin lies {reach:.1f} um from the crossbar unit's flops, above {FORWARD_REACH_UM}")
+
     def pins(self):
         margin = float(self.settings["core_margin"][0])
         south_west_end = margin + 0.25 * (self.notch_x - 2 * margin)
@@ -394,6 +425,8 @@ def main():
     checker.notch()
     checker.macros(arguments.legal)
     checker.pins()
+    if arguments.legal:
+        checker.crossbar()
     checker.routing_layers()
     if not arguments.no_chains:
         checker.chains()
