@@ -308,9 +308,20 @@ cycle from a registered enable, so ``list_data`` goes straight into flops and
 The crossbar unit sits in the middle of the north arm's south strip, just above
 the bank rows. The banks' address pins lie at the top of each bank, on the
 side of its read channel, between x = 18.9 and 185.8 um and at y = 68 and
-112 um. From the strip's middle, about (102, 120) um, the farthest pin is
-about 135 um away, inside the 160 um of the forward budget. Each lane's window
-sits between its decoder and the crossbar unit.
+112 um. Placement holds the unit's 2,192 flops in a block at x = 85 to 135 um
+and y = 119 to 141 um during global placement, in the order that a placement
+by wirelength gives them, and frees them for legalization. From the block's
+centre, about (109, 130) um, the farthest pin is 151 um away, inside the
+160 um of the forward budget. Left free, the unit went to x = 125 to 250 um,
+east of every bank, after the windows (run r30a). The floorplan check in CI
+holds the unit's flops to an extent of 80 um and a reach of 160 um.
+
+The plan puts each lane's window between its decoder and the crossbar unit.
+Placement does not hold the windows. Their pick logic fills free space, so
+lanes 0 and 1 go to the strip under the bank rows and lanes 2 and 3 to the
+east arm, and holding their flops as well made global placement diverge
+(run r30). The window and the crossbar unit exchange registered signals
+only, so this distance costs wire on paths that have a whole cycle.
 
 Through release 1.0 the strip was not kept: the port registers of lanes 0 and
 1 sat around x = 128 um and those of lanes 2 and 3 around x = 235 um, with the
