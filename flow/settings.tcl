@@ -47,10 +47,6 @@ proc macro_liberty_files {} {
 
 # SYNTHESIS
 set clock_period_ps 1000
-# Logic is mapped for 600 ps without wires. Mapped for the whole period, the crossbar unit's grant
-# loop came out 24 cells and 709 ps deep, and 1,044 ps once placed (run r30b), since the mapper
-# trades for area whatever the ideal period leaves.
-set synth_delay_ps 600
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}

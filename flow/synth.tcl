@@ -53,7 +53,7 @@ set liberty_args {}
 foreach lib $slow_libs {
     lappend liberty_args -liberty $lib
 }
-abc -script $abc_script {*}$liberty_args {*}$dont_use -constr $constraints -D $synth_delay_ps
+abc -script $abc_script {*}$liberty_args {*}$dont_use -constr $constraints -D $clock_period_ps
 
 splitnets
 opt_clean -purge
