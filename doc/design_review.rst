@@ -601,3 +601,28 @@ flow that has not run yet.
        states the view.
      - reference model's self-test; ``test=workload`` rate against the
        model
+   * - DR56
+     - Run r30b, the crossbar unit placed as planned: setup -122.0 ps at SS
+       with an ideal clock. The window's pick loop (a push register's bank,
+       the held banks, the leaders, the free ranks and the pick mux back into
+       the push registers) is 30 cells and 1,056 ps placed, 756 ps without
+       wires, and the unit's grant loop 22 cells and 1,044 ps placed. The
+       pick loop is the mapper's critical path, and the mapper relaxes the
+       grant loop towards it.
+     - high
+     - None landed. The pick needs a shallower form in the RTL: the pushed
+       banks held as decoded flops, so that no bank decode sits in the loop,
+       and free ranks that count only to four. A mapping target below the
+       pick loop's delay changes nothing (run r30b's record).
+     - run r30b (``r30_crossbar.rst``); open
+   * - DR57
+     - Run r30b: with the unit's 2,192 flops held in 50 x 22 um, global
+       routing of the placement overflows by 7,084 after two extra
+       iterations, about two thirds of it around the block and down the
+       bank channels below it, and the clock tree stage's first global route
+       had not ended after 60 minutes.
+     - medium
+     - The block is widened to 70 x 27 um (run r31). The unit is a wiring
+       hub for 16 banks and 16 ports, so a lower density inside it is the
+       remedy that keeps the reach under 160 um.
+     - runs r30b and r31 (``r30_crossbar.rst``); open

@@ -345,3 +345,25 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 111,540
      - 16,677
      - `r23_route_repair.rst`
+   * - r30a
+     - 4d4f59a, cb91c61 (8 threads)
+     - placement, stopped in the first repair pass
+     - -378.7 (90 ps margin, before repair)
+     - -96.8
+     - not read
+     - not read
+     - not routed
+     - 117,757
+     - not read
+     - ``r30_crossbar.rst``
+   * - r30b
+     - 72a0831, 0245011 (8 threads)
+     - placement; clock tree stopped in its first global route after 60 minutes
+     - -122.0 (ideal clock, 30 ps); -182.0 with the 90 ps margin
+     - -108.9
+     - -11.6 (FF, before the tree)
+     - 7,084 (placement, two extra iterations)
+     - not routed
+     - 117,486
+     - 17,161
+     - ``r30_crossbar.rst``

@@ -85,12 +85,33 @@ Liberty and is an estimate, as is power.
 
 ## Status
 
+Since release 1.0 the probe engine has a crossbar unit (DR48 to DR55): every
+flop that a grant updates, the probe ports with a two-entry queue each, the
+arbiters and the probes in flight, in one unit that exchanges registered
+signals with the windows. The bench (16 of 16 items, 9,863 probes per 1,000
+cycles and a peak of 16), coverage (100% of lines, 99.4% of branches),
+mutants (27 of 30 and 17 of 20) and the four-state reset simulation pass on
+it. The flow holds the unit's flops in a block above the bank rows during
+global placement, gives them a clock tap of their own, repairs slew at global
+route on per-layer values from the kit's extraction, limits fanout to 16, and
+builds single-cut M3 pads on the grid's rail stacks by macro pins.
+
+This RTL has not been routed, so every figure below is still release 1.0's
+RTL as run r29 measured it. Its placement (run r30b, `runs/r30_crossbar.rst`)
+puts the unit within 151 um of every bank address pin, against about 200 um
+before, but reads -122.0 ps at SS with an ideal clock: the window's pick loop
+and the unit's grant loop are too deep in logic (DR56), and the held block
+congests global routing (DR57). Equivalence, crossings, scan, gate-level
+simulation and the layout checks have not run on it.
+
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
 utilization gives: a die of 349.056 x 218.160 um (76,150.1 um2 bounding box,
 62,242.8 um2 without the notch) and an L core of 59,811.1 um2 (`doc/plan.rst`,
-RTL freeze). One change has been made since, for a reason from run r08's
-timing: the probe window's held-state lookup (a0e2643, DR37), proven
-equivalent to the frozen window.
+RTL freeze). Two changes have been made since, each for a reason from a
+run's timing: the probe window's held-state lookup (a0e2643, DR37, run
+r08), proven equivalent to the frozen window, and the crossbar unit
+(4d4f59a and 72a0831, DR48, run r29), which changes the probe order and so
+the cycle of each result, with every port and fixed latency kept.
 
 Closed on r29 (and on r16 and r10 before it): the clock targets (skew,
 insertion, the per-macro report, clock slew and the port registers' skew),
