@@ -150,6 +150,25 @@ layout, and it was stopped. The block holds the unit's flops at 0.74 of its
 area before any of the unit's logic. A global route of r30b's placement
 alone, capped at 30 extra iterations, is in the next section.
 
+Global route of r30b's placement, two extra iterations (8 threads, 55 s of
+routing)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1135435        498651           43.92%             7 /  0 / 1782
+    M3             1503544        629043           41.84%             0 /  8 / 125
+    M4             1188812        427871           35.99%             7 /  0 / 2046
+    M6             1129340        365041           32.32%             9 /  0 / 2956
+    Total          7318736       2369408           32.37%            25 / 17 / 7084
+
+Of the 7,084 overflow, 1,648 fall in x = 75 to 100 um, y = 100 to 125 um
+(under the block's west end, at the mouth of the second bank channel), 924 in
+the block's west end and about 1,800 more in the bank rows and channels below it; the rest is
+at the notch's south edge by the regfiles (x = 200 to 250 um). The unit is the
+hub of 16 banks' address and hit wires and 16 ports' push and count wires, so
+its block needs a lower density. Run r31 widens it to x = 75 to 145 um,
+y = 119 to 146 um (flops at 0.38 of its area, farthest address pin about
+156 um from its centre).
+
 .. image:: r30b_place.png
 
 Run r30b's placement (``flow/picture.tcl`` on ``5_place``): the held block of
