@@ -290,7 +290,16 @@ Through release 1.0 the ports sat in the windows, 120 um from the arbiters,
 and the same path came to about 700 ps. The grant loop runs from the port register through the arbiter and back into
 the port's hold-or-load mux, all inside the crossbar unit, so it carries only
 the unit's own wire: about 450 ps with 30 um each way. RVT flops would add
-25 ps to each path. The decoder's byte-offset loop and its running-ID add are the
+25 ps to each path.
+
+Run r30b placed the unit as planned and found both budgets short of the
+netlist (DR56). The grant loop came out 22 cells and 1,044 ps placed, not
+450, and the window's pick loop, from a push register through the held banks,
+the leaders and the free ranks back into the push registers, 30 cells and
+1,056 ps. Without wires the pick loop is 756 ps and the longest path of the
+core, so the mapper relaxes every other path towards it. The pick needs the
+pushed banks held as decoded flops and free ranks that count only to four
+before the grant loop can come down as well. The decoder's byte-offset loop and its running-ID add are the
 next paths to watch, so the decoder keeps only the offset update and one adder
 inside single-cycle loops. For every byte of its two held rows it works out,
 from flops, where a group starting there would end: the next offset, whether
