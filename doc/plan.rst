@@ -317,11 +317,12 @@ cycle from a registered enable, so ``list_data`` goes straight into flops and
 The crossbar unit sits in the middle of the north arm's south strip, just above
 the bank rows. The banks' address pins lie at the top of each bank, on the
 side of its read channel, between x = 18.9 and 185.8 um and at y = 68 and
-112 um. Placement holds the unit's 2,192 flops in a block at x = 85 to 135 um
-and y = 119 to 141 um during global placement, in the order that a placement
+112 um. Placement holds the unit's 2,192 flops in a block at x = 75 to 145 um
+and y = 119 to 146 um during global placement, in the order that a placement
 by wirelength gives them, and frees them for legalization. From the block's
-centre, about (109, 130) um, the farthest pin is 151 um away, inside the
-160 um of the forward budget. Left free, the unit went to x = 125 to 250 um,
+centre, about (109, 132) um, the farthest pin is 154 um away, inside the
+160 um of the forward budget. The flops fill 0.38 of the block. A block of
+50 x 22 um, at 0.74, overflowed global routing around it (DR57). Left free, the unit went to x = 125 to 250 um,
 east of every bank, after the windows (run r30a). The floorplan check in CI
 holds the unit's flops to an extent of 80 um and a reach of 160 um.
 

@@ -22,9 +22,10 @@ file mkdir $report_dir
 # to x = 125 to 250 um, east of every bank, after the windows' logic that fills the free east arm
 # (run r30a), and its forward path to bank 9 missed by 379 ps. From the block every address pin
 # lies within the forward budget's 160 um. The placer's regions fail on this core (run r13b), so
-# the flops are held in place instead and freed again after global placement.
+# the flops are held in place instead and freed again after global placement. At 50 x 22 um the
+# block held the flops at 0.74 of its area, and global routing overflowed around it (run r30b).
 global_placement -density $place_density
-set crossbar_box {85.05 119.07 135.0 140.67}
+set crossbar_box {75.06 119.07 145.0 146.07}
 set crossbar_flops {}
 foreach inst [$block getInsts] {
     if {[string match u_crossbar.* [$inst getName]]} {

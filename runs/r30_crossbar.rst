@@ -169,6 +169,40 @@ its block needs a lower density. Run r31 widens it to x = 75 to 145 um,
 y = 119 to 146 um (flops at 0.38 of its area, farthest address pin about
 156 um from its centre).
 
+Run r31: a wider block
+----------------------
+
+RTL 72a0831 and the flow of commit 9330ceb with the block at x = 75 to 145 um,
+y = 119 to 146 um, 6 threads, beside other work. Global placement converged,
+and the floorplan check on its result reads::
+
+    crossbar unit: 2192 flops in x 75.1 to 142.0, y 119.1 to 145.8 um, centre (108.5, 132.4), farthest address pin 153.6 um from the centre
+
+Global routes of both runs' global placements, two extra iterations each,
+4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block
+     - overflow
+     - of it at x = 50 to 150, y = 75 to 150 um
+   * - r30b
+     - 50 x 22 um
+     - 8,110
+     - 4,165
+   * - r31
+     - 70 x 27 um
+     - 5,540
+     - 2,218
+
+The wider block halves the overflow around the unit, and the flow takes it
+(commit after 2bcb874). About 1,700 of what is left lies at the notch's inner
+corner by the regfiles, in both runs, and is not yet diagnosed. The overflow
+of the global placement is not that of the stage, whose repair and clock tree
+come first.
+
 .. image:: r30b_place.png
 
 Run r30b's placement (``flow/picture.tcl`` on ``5_place``): the held block of
