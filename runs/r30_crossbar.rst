@@ -198,7 +198,7 @@ Global routes of both runs' global placements, two extra iterations each,
      - 2,218
 
 The wider block halves the overflow around the unit, and the flow takes it
-(commit after 2bcb874). About 1,700 of what is left lies at the notch's inner
+(commit 7559e87). About 1,700 of what is left lies at the notch's inner
 corner by the regfiles, in both runs, and is not yet diagnosed. The overflow
 of the global placement is not that of the stage, whose repair and clock tree
 come first.
