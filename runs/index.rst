@@ -367,3 +367,14 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 117,486
      - 17,161
      - ``r30_crossbar.rst``
+   * - r31
+     - 72a0831, 9330ceb with the block of 7559e87 (6 threads)
+     - placement
+     - -208.6 (90 ps margin)
+     - -435.5
+     - -11.9 (FF, before the tree)
+     - 5,540 (global placement, two extra iterations)
+     - not routed
+     - 117,486
+     - not read
+     - ``r30_crossbar.rst``

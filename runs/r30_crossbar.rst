@@ -197,7 +197,30 @@ Global routes of both runs' global placements, two extra iterations each,
      - 5,540
      - 2,218
 
-The wider block halves the overflow around the unit, and the flow takes it
+Placement, with the 90 ps margin, before the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst setup
+     - TNS, ns
+     - grant loop
+     - forward path
+   * - r30b
+     - -182.0 (lane 0's push registers)
+     - -382.1
+     - -170.9
+     - -144.2
+   * - r31
+     - -208.6 (lane 0's push registers)
+     - -435.5
+     - -116.8
+     - -143.3
+
+The wider block halves the overflow around the unit and shortens the grant
+loop by 54 ps. The pick loop, inside lane 0's window, which the block does not
+hold, came out 27 ps worse. The flow takes the wider block
 (commit 7559e87). About 1,700 of what is left lies at the notch's inner
 corner by the regfiles, in both runs, and is not yet diagnosed. The overflow
 of the global placement is not that of the stage, whose repair and clock tree
