@@ -6,7 +6,7 @@ fetches the vertex's in-neighbor list from the tile's router stop, probes the
 neighbors against the current frontier (256K source vertices in 16 SRAM banks)
 and reports the first neighbor found in the frontier as the vertex's parent. It
 is built flat in ASAP7 for 1.0 GHz, with four lanes, 22 SRAM macros and about
-112,000 standard cells, on an L-shaped outline around the router stop.
+117,000 standard cells, on an L-shaped outline around the router stop.
 
 ![Routed layout of run r16, commit cbde7bf](runs/r16_final.png)
 
@@ -194,10 +194,12 @@ The sign-off of the RTL, the flow with its early sign-off, and the self-tests
 run side by side, and a failure in any of them fails the run. CI stops the
 flow after global placement, which it runs by wirelength alone (about a
 minute), since none of its checks reads the timing weights that took 25 of
-the 31 minutes of the timing-driven placement. `.ci/run` on a clean clone of
-commit fa15194, with an empty `HOME`, passed in 13.2 minutes with the machine
-otherwise idle; on commit ae3155e it passed in 13.1 minutes on 7 of the 15
-cores, while a detailed route used the other 8.
+the 31 minutes of the timing-driven placement. Since the crossbar unit the flow places by
+wirelength twice, once to order the unit's held flops. `.ci/run` on a clean
+clone of commit a872a6c, with an empty `HOME`, passed in 21.7 minutes while a
+placement on 6 threads shared the machine, over the 20 minutes that CI aims
+at; on commit fa15194, before the new `queues` run and the second placement,
+it passed in 13.2 minutes with the machine otherwise idle.
 
 Other targets:
 
