@@ -134,8 +134,11 @@ registered figures per port:
 The window holds 12 decoded neighbors and keeps two matrices in flops, written
 as neighbors enter: the order of every entry against every other, and whether
 two entries share a bank. Each cycle the window takes the oldest entry of each
-bank. A bank is held by a port when the unit's registered banks name it or the
-window's push register for that port holds it. The oldest entry of a held bank
+bank. A bank is held by a port when the unit's registered banks of the last
+cycle name it, or the window's push register for that port holds it or held it
+a cycle ago. The window keeps these three facts per entry and port in flops,
+written as the entry enters and as each pick is made, so that the pick reads no
+bank decode. The oldest entry of a held bank
 may go to that port only, and a port with several such entries takes the
 oldest. The oldest entries of the other banks are free, and they go oldest
 first to the ports that have a place and no entry of their own, lowest port
@@ -238,6 +241,9 @@ seeds 1, 2 and 3:
    * - crossbar unit, 3 places per port
      - 10.19, 10.16, 10.13
      - 16
+   * - the same, with the unit's banks seen a cycle later (the RTL's rule)
+     - 10.14, 10.12, 10.16
+     - 16
    * - crossbar unit, 4 places per port
      - 10.20
      - 16
@@ -297,9 +303,12 @@ netlist (DR56). The grant loop came out 22 cells and 1,044 ps placed, not
 450, and the window's pick loop, from a push register through the held banks,
 the leaders and the free ranks back into the push registers, 30 cells and
 1,056 ps. Without wires the pick loop is 756 ps and the longest path of the
-core, so the mapper relaxes every other path towards it. The pick needs the
-pushed banks held as decoded flops and free ranks that count only to four
-before the grant loop can come down as well. The decoder's byte-offset loop and its running-ID add are the
+core, so the mapper relaxes every other path towards it. The window now
+keeps the held banks per entry in flops, counts free ranks only to four and
+reads each port's own pick and each free rank out of the window before the
+port's choice, and synthesis maps the crossbar unit and each lane as modules
+of their own. Without wires the window's longest path is then about 760 ps
+and the grant loop 444 ps. The decoder's byte-offset loop and its running-ID add are the
 next paths to watch, so the decoder keeps only the offset update and one adder
 inside single-cycle loops. For every byte of its two held rows it works out,
 from flops, where a group starting there would end: the next offset, whether

@@ -266,6 +266,7 @@ class Lane:
         self.credits = [0] * PORTS_PER_LANE       # window side, free places in push, queue and port
         self.returned = [0] * PORTS_PER_LANE      # crossbar to window register
         self.seen_last = [0] * PORTS_PER_LANE     # crossbar to window register, banks per port
+        self.seen_prior = [0] * PORTS_PER_LANE    # the window's own register of the same
 
 
 @dataclass
@@ -497,8 +498,9 @@ class ProbeEngine:
     def push_owned(self, lane, seen):
         """A bank still held at a port goes to that port only. Other banks' oldest entries go to the
         remaining ports with credit, oldest first, in port order. The window sees the crossbar's banks
-        as registered in the last cycle, together with its own pushes."""
-        view = [seen_bank | last for seen_bank, last in zip(seen, lane.seen_last)]
+        as registered two cycles back, together with its own pushes of the last two cycles."""
+        view = [seen_bank | last | prior for seen_bank, last, prior in zip(seen, lane.seen_last, lane.seen_prior)]
+        lane.seen_prior = lane.seen_last
         lane.seen_last = seen
         leaders = {}
         for entry in lane.window:

@@ -99,9 +99,11 @@ module probe_window #(
   // the lane's ports never meet on one bank. The oldest entry of each other bank is free, and the
   // free entries go oldest first to the ports that have a place and no entry of their own.
   // The crossbar's view is registered there, so no grant reaches this logic.
-  logic [15:0]        held_bank [4];
   logic [3:0]         has_place;
   logic [3:0]         owned [ENTRIES];           // per port: the entry's bank is held by that port
+  logic [3:0]         banks_match [ENTRIES];     // per port: the unit's banks named the entry's bank a cycle ago
+  logic [3:0]         push_match [ENTRIES];      // per port: the push register holds the entry's bank
+  logic [3:0]         push_match_last [ENTRIES]; // per port: the push register held it a cycle ago
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] leader;
   logic [ENTRIES-1:0] own_leader [4];
@@ -109,29 +111,56 @@ module probe_window #(
   logic [3:0]         has_own;
   logic [3:0]         needs_free;
   logic [1:0]         free_order [4];
-  logic [3:0]         free_rank [ENTRIES];
+  logic [2:0]         free_rank [ENTRIES];       // older free leaders, counted up to four
+  logic [ENTRIES-1:0] own_first [4];             // per port: its oldest own leader
+  logic [ENTRIES-1:0] free_at [4];               // per rank: the free leader with that many older ones
+  logic [3:0]         uses_own;
+  logic [3:0]         order_is [4];              // per port: one-hot free rank, zero when it takes none
   logic [ENTRIES-1:0] pick [4];
   logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] live;
 
+  // Only four free ranks can meet a port, so the count stops there and stays shallow
+  function automatic logic [2:0] add_to_four(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = 4'(a) + 4'(b);
+    return sum > 4'd4 ? 3'd4 : 3'(sum);
+  endfunction
+
+  function automatic logic [2:0] count_to_four(input logic [ENTRIES-1:0] bits);
+    logic [2:0] term [ENTRIES];
+    for (int n = 0; n < ENTRIES; n++) begin
+      term[n] = 3'(bits[n]);
+    end
+    for (int width = 1; width < ENTRIES; width = 2 * width) begin
+      for (int n = 0; n + width < ENTRIES; n = n + 2 * width) begin
+        term[n] = add_to_four(term[n], term[n + width]);
+      end
+    end
+    return term[0];
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      held_bank[k] = port_banks[16*k +: 16];
-      if (push_valid[k]) begin
-        held_bank[k] = held_bank[k] | (16'd1 << push_id[18*k + 6 +: 4]);
-      end
       has_place[k] = 3'(port_count[2*k +: 2]) + 3'(push_valid[k]) < 3'd3;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       for (int k = 0; k < 4; k++) begin
-        owned[i][k] = held_bank[k][window_id[i][9:6]];
+        owned[i][k] = banks_match[i][k] || push_match[i][k] || push_match_last[i][k];
       end
       live[i] = !kill[window_slot[i]];
     end
   end
 
   // An older entry of the same bank is in the same state, so blocking needs only its valid bit.
+  logic [ENTRIES-1:0] older_than [ENTRIES];     // older_than[i][j]: entry j entered before entry i
+
   always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        older_than[i][j] = older[j][i];
+      end
+    end
     for (int i = 0; i < ENTRIES; i++) begin
       blocked[i] = 1'b0;
       for (int j = 0; j < ENTRIES; j++) begin
@@ -145,10 +174,7 @@ module probe_window #(
     end
 
     for (int i = 0; i < ENTRIES; i++) begin
-      free_rank[i] = '0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        free_rank[i] = free_rank[i] + 4'(free_leader[j] && older[j][i]);
-      end
+      free_rank[i] = count_to_four(free_leader & older_than[i]);
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -161,15 +187,25 @@ module probe_window #(
     end
 
     for (int k = 0; k < 4; k++) begin
+      uses_own[k] = has_place[k] && has_own[k];
+      for (int r = 0; r < 4; r++) begin
+        order_is[k][r] = needs_free[k] && free_order[k] == 2'(r);
+      end
       for (int i = 0; i < ENTRIES; i++) begin
-        pick[k][i] = 1'b0;
-        if (has_place[k] && has_own[k]) begin
-          pick[k][i] = own_leader[k][i];
-          for (int j = 0; j < ENTRIES; j++) begin
-            pick[k][i] = pick[k][i] && !(own_leader[k][j] && older[j][i]);
-          end
-        end else if (needs_free[k]) begin
-          pick[k][i] = free_leader[i] && free_rank[i] == 4'(free_order[k]);
+        own_first[k][i] = own_leader[k][i] && !(|(own_leader[k] & older_than[i]));
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        free_at[r][i] = free_leader[i] && free_rank[i] == 3'(r);
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        pick[k][i] = uses_own[k] && own_first[k][i];
+        for (int r = 0; r < 4; r++) begin
+          pick[k][i] = pick[k][i] || (order_is[k][r] && free_at[r][i]);
         end
       end
     end
@@ -180,20 +216,44 @@ module probe_window #(
   end
 
   // PUSH REGISTERS
-  // A pick whose vertex has just ended leaves the window but is not pushed
+  // A pick whose vertex has just ended leaves the window but is not pushed. Each port's own pick
+  // and each free rank is read out of the window before the port's choice between them, so that
+  // the choice is the last gate.
   logic [3:0]  push_next;
   logic [17:0] pick_id [4];
   logic [1:0]  pick_slot [4];
+  logic [7:0]  source_live;
+  logic [17:0] source_id [8];
+  logic [1:0]  source_slot [8];
+  logic [ENTRIES-1:0] source [8];                // own picks of ports 0 to 3, then free ranks 0 to 3
+  logic [7:0]  port_source [4];
 
   always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      source[n] = own_first[n];
+      source[4 + n] = free_at[n];
+    end
+    for (int n = 0; n < 8; n++) begin
+      source_live[n] = |(source[n] & live);
+      source_id[n] = '0;
+      source_slot[n] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (source[n][i]) begin
+          source_id[n] = source_id[n] | window_id[i];
+          source_slot[n] = source_slot[n] | window_slot[i];
+        end
+      end
+    end
     for (int k = 0; k < 4; k++) begin
-      push_next[k] = |(pick[k] & live);
+      port_source[k][4 +: 4] = order_is[k];
+      port_source[k][3:0] = 4'(uses_own[k]) << k;
+      push_next[k] = |(port_source[k] & source_live);
       pick_id[k] = '0;
       pick_slot[k] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (pick[k][i]) begin
-          pick_id[k] = pick_id[k] | window_id[i];
-          pick_slot[k] = pick_slot[k] | window_slot[i];
+      for (int n = 0; n < 8; n++) begin
+        if (port_source[k][n]) begin
+          pick_id[k] = pick_id[k] | source_id[n];
+          pick_slot[k] = pick_slot[k] | source_slot[n];
         end
       end
     end
@@ -260,6 +320,77 @@ module probe_window #(
       end
       for (int q = 0; q < 4; q++) begin
         group_match[p][q] = group_bank[p] == group_bank[q];
+      end
+    end
+  end
+
+  // HELD BANKS
+  // Each entry keeps, per port, whether the unit's banks named its bank and whether the push register
+  // holds it or held it a cycle ago, so that the pick reads these flops alone. The unit's banks are a
+  // cycle later here, and the two pushes cover the banks that entered a port meanwhile. An entry that
+  // stays compares by its shadow bits, which name every valid pair in one bank; a new entry compares
+  // its neighbor's bank.
+  logic [ENTRIES-1:0] same_bank [ENTRIES];
+  logic [ENTRIES-1:0] source_match [8];          // per source: entries in the bank that it pushes
+  logic [3:0]         source_group_match [8];    // per source: offered neighbors in that bank
+  logic [3:0]         group_push_match [4];      // per neighbor and port
+  logic [3:0]         group_banks_match [4];     // per neighbor and port
+  logic [3:0]         push_match_next [ENTRIES];
+  logic [3:0]         banks_match_next [ENTRIES];
+  logic [3:0]         push_match_last_next [ENTRIES];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        same_bank[i][j] = shadow[i][j] || shadow[j][i];
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        source_match[n][i] = |(source[n] & live & same_bank[i]);
+      end
+      for (int p = 0; p < 4; p++) begin
+        source_group_match[n][p] = |(source[n] & live & window_match[p]);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        group_push_match[p][k] = push_valid[k] && push_id[18*k + 6 +: 4] == group_bank[p];
+        group_banks_match[p][k] = port_banks[16*k + group_bank[p]];
+      end
+    end
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_match_next[i][k] = 1'b0;
+        for (int n = 0; n < 8; n++) begin
+          if (insert[i]) begin
+            push_match_next[i][k] = push_match_next[i][k] || (port_source[k][n] && source_group_match[n][insert_order[i]]);
+          end else begin
+            push_match_next[i][k] = push_match_next[i][k] || (port_source[k][n] && source_match[n][i]);
+          end
+        end
+        if (insert[i]) begin
+          push_match_last_next[i][k] = group_push_match[insert_order[i]][k];
+          banks_match_next[i][k] = group_banks_match[insert_order[i]][k];
+        end else begin
+          push_match_last_next[i][k] = push_match[i][k];
+          banks_match_next[i][k] = port_banks[16*k + window_id[i][9:6]];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        banks_match[i]     <= '0;
+        push_match[i]      <= '0;
+        push_match_last[i] <= '0;
+      end else begin
+        banks_match[i]     <= banks_match_next[i];
+        push_match[i]      <= push_match_next[i];
+        push_match_last[i] <= push_match_last_next[i];
       end
     end
   end

@@ -213,3 +213,25 @@ in one bank. These survive:
   and the specification leaves the order of grants free.
 * Mutant 99 holds bit 31 of ``REQUEST_COUNT`` at 0, which needs 2\ :sup:`31`
   list requests.
+
+Window pick
+-----------
+
+The shallower pick (DR56) changed the window's text again. The same check
+on the new RTL, with ``-j 3``, gave 100% of lines, 99.4% of branches, 27 of
+30 (one more proved equivalent) and 18 of 20 (two more proved equivalent),
+with every bench run passing. The survivors:
+
+* Mutant 0 is the former mutant 0 (an age bit of one pair of entries).
+* Mutant 21 is the former mutant 19 (the second queue place's valid bit in
+  the per-slot report).
+* Mutant 24 holds at 0 one bit of ``own_leader[k] & older_than[i]``, so a
+  port that holds two banks may take the leaders of both in one cycle when
+  the older one is entry 10 of lane 2. The push then carries the OR of two
+  IDs. A probe of a wrong vertex ID would miss or hit wrongly and show as a
+  wrong result, so the bench never met this state: it needs one port of lane
+  2 holding two banks, the leaders of both in the window, and entry 10 the
+  older. No run aims at a port holding two banks with both in the window.
+  A directed run for it is still to be written.
+* Mutants 97 and 99 are the former mutants 97 and 99.
+
