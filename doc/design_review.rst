@@ -610,11 +610,17 @@ flow that has not run yet.
        pick loop is the mapper's critical path, and the mapper relaxes the
        grant loop towards it.
      - high
-     - None landed. The pick needs a shallower form in the RTL: the pushed
-       banks held as decoded flops, so that no bank decode sits in the loop,
-       and free ranks that count only to four. A mapping target below the
-       pick loop's delay changes nothing (run r30b's record).
-     - run r30b (``r30_crossbar.rst``); open
+     - The window keeps per entry and port whether the unit's banks (a
+       cycle later than before) and the last two pushes hold the entry's
+       bank, so the pick reads flops and decodes no bank. Free ranks count
+       to four, and each port's own pick and each free rank are read out
+       before the port's choice between them. The model's rate moves from
+       10.19 to 10.14 probes per cycle (seed 1), the bench's from 9,863 to
+       9,853. Synthesis maps the crossbar unit and each lane as modules of
+       their own. Without wires the window's longest path is about 760 ps
+       and the grant loop 444 ps (was 781 and 745).
+     - bench (16 of 16), model (seeds 1 to 3, peak), mutants; runs r32 to
+       r34 (``r32_mapping.rst``); placed setup open
    * - DR57
      - Run r30b: with the unit's 2,192 flops held in 50 x 22 um, global
        routing of the placement overflows by 7,084 after two extra
@@ -626,3 +632,28 @@ flow that has not run yet.
        hub for 16 banks and 16 ports, so a lower density inside it is the
        remedy that keeps the reach under 160 um.
      - runs r30b and r31 (``r30_crossbar.rst``); open
+   * - DR58
+     - Run r31, a global route of the placement: 5,016 overflow, nearly all
+       horizontal. About 1,650 of it lies over and beside the two bitmap
+       regfiles under the notch's south edge, where the regfiles block M2
+       to M4 for 28 um of height, next to the notch corner through which
+       every wire between the north arm and the east arm passes. Lanes 2
+       and 3's windows sit in the east arm and talk to the crossbar unit in
+       the north arm across it.
+     - medium
+     - The regfiles move to the east end of the notch's south edge, still by
+       the request pins. Under the notch's south edge, from x = 212 to
+       275 um, run r32's global route reads 9 overflow (r31: 1,648).
+     - runs r31 and r32 (``r32_mapping.rst``)
+   * - DR59
+     - Run r32: mapped as a module of its own, the crossbar unit's registers
+       towards the windows take the unit's names, so placement held 2,853
+       flops in the unit's block (2,192 before). Global routing around the
+       block overflowed by about 4,150, repair put chains of 20 buffers on
+       the registers' long nets, and the floorplan check lost scan chain 7
+       in such a chain (it follows 16 buffers).
+     - medium
+     - Placement holds, and the clock tree taps, only the unit's cells that
+       are not its registers towards the windows (the settings name them).
+       The floorplan check measures the same set.
+     - run r34 (``r32_mapping.rst``)

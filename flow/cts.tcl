@@ -20,7 +20,6 @@ set clock_gate_span 40
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_fanout 24
 set clock_leaf_span 50
-set crossbar_pattern {u_crossbar.*}
 set clock_tap_buffer BUFx24_ASAP7_75t_L
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
 # Each tap's leaf drivers are split in 4 and then in 8, about a dozen to a branch buffer
@@ -207,7 +206,7 @@ set crossbar_flops {}
 foreach iterm [$tree_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $gate_master} {
         lassign [$iterm getAvgXY] found x y
-        if {[string match $crossbar_pattern [[$iterm getInst] getName]]} {
+        if {[crossbar_loop_cell [[$iterm getInst] getName]]} {
             lappend crossbar_flops [list $iterm $x $y]
         } else {
             lappend flops [list $iterm $x $y]
@@ -235,7 +234,7 @@ foreach {kind loads} [list other $flops crossbar $crossbar_flops] {
     }
 }
 if {![llength $crossbar_flops]} {
-    error "cts: no flop matches $crossbar_pattern"
+    error "cts: no flop matches $crossbar_loop_cells"
 }
 puts "cts: [llength $flops] free flops and [llength $crossbar_flops] crossbar flops on $index leaf buffers"
 

@@ -127,14 +127,19 @@ foreach name $buffers {
     place_fixed $name $x $buffer_y R0
 }
 
-# Bitmaps: east arm, under the notch's south edge, pins west
+# Bitmaps: east end of the notch's south edge, pins west
+# Every wire between the north arm and the east arm passes the notch corner, beside bank 7, and
+# there the bitmaps would block M2 to M4 over 28 um of height (run r31's global route overflowed
+# on M6 over both), so they sit at the far end of the request pins.
 set regfile_channel 17.28
 set regfiles [instances_of fakeregfile_64x64]
 lassign [master_size fakeregfile_64x64] regfile_width regfile_height
 set regfile_y [snap_down [expr {$notch_core_y - $regfile_height}] $y_grid]
+set regfile_count [llength $regfiles]
 foreach name $regfiles {
     set index [lsearch -exact $regfiles $name]
-    set x [expr {$bank_right + $regfile_channel + $index * ($regfile_width + $regfile_channel)}]
+    set from_right [expr {($regfile_count - $index) * $regfile_width + ($regfile_count - 1 - $index) * $regfile_channel}]
+    set x [snap_down [expr {$core_right - $regfile_channel - $from_right}] $x_grid]
     place_fixed $name $x $regfile_y R0
 }
 

@@ -33,3 +33,18 @@ proc read_extracted_parasitics {name} {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
+
+proc crossbar_loop_cell {name} {
+    global crossbar_loop_cells crossbar_window_registers
+    foreach pattern $crossbar_window_registers {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    foreach pattern $crossbar_loop_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -28,7 +28,7 @@ global_placement -density $place_density
 set crossbar_box {75.06 119.07 145.0 146.07}
 set crossbar_flops {}
 foreach inst [$block getInsts] {
-    if {[string match u_crossbar.* [$inst getName]]} {
+    if {[crossbar_loop_cell [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend crossbar_flops [list $inst $x $y]
     }

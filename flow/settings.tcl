@@ -88,6 +88,10 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
+# The crossbar unit's registers towards the windows take no grant, so only the rest of the unit is
+# held in its block and fed from its own clock tap
+set crossbar_loop_cells {u_crossbar.*}
+set crossbar_window_registers {u_crossbar.port_banks* u_crossbar.return_* u_crossbar.slot_busy*}
 # One timing reweight, late in the spread, halves the run time of the first placement
 set timing_reweight_overflow {30}
 

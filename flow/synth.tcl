@@ -12,8 +12,15 @@ foreach lib [concat $slow_libs [macro_liberty_files]] {
 }
 
 # ELABORATION
-read_slang -D SYNTHESIS --top $design --ignore-assertions -j $threads {*}$::env(RTL_FILES)
+# The crossbar unit and each lane are mapped as modules of their own, the rest flat. ABC recovers
+# area on every path up to the longest path of what it maps, and mapped with the rest, the unit's
+# grant loop came out 745 ps deep without wires against 444 ps alone. A lane keeps its decoder and
+# window together, since a path between them that crosses a module boundary is mapped without its
+# arrival time.
+read_slang -D SYNTHESIS --keep-hierarchy --top $design --ignore-assertions -j $threads {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+setattr -mod -set keep_hierarchy 1 probe_crossbar* {lane$*}
+flatten
 
 # Register arrays are mapped to flops word by word before synthesis can merge their words into one,
 # so that each flop keeps the RTL's word and bit, as the proof against the RTL names them
@@ -22,7 +29,7 @@ memory_collect
 memory_map
 opt_clean
 
-synth -top $design -flatten -noabc -run :fine \
+synth -top $design -noabc -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -run fine:check
 opt -purge
@@ -54,6 +61,8 @@ foreach lib $slow_libs {
     lappend liberty_args -liberty $lib
 }
 abc -script $abc_script {*}$liberty_args {*}$dont_use -constr $constraints -D $clock_period_ps
+setattr -mod -unset keep_hierarchy probe_crossbar* {lane$*}
+flatten
 
 splitnets
 opt_clean -purge

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -9,7 +10,6 @@ MAX_UTILIZATION = 0.70
 MIN_CHANNEL_UM = 14.0
 GRID_X_UM = 0.054
 GRID_Y_UM = 0.270
-CROSSBAR_PREFIX = "u_crossbar."
 FORWARD_REACH_UM = 160.0
 CROSSBAR_EXTENT_UM = 80.0
 
@@ -224,9 +224,12 @@ class Checker:
 
     def crossbar(self):
         # The forward budget runs from the crossbar unit to every bank address pin
+        held = self.settings["crossbar_loop_cells"]
+        facing = self.settings["crossbar_window_registers"]
         flops = [inst for inst in self.block.getInsts()
-                 if inst.getName().startswith(CROSSBAR_PREFIX) and inst.isPlaced()
-                 and inst.getMaster().getName().startswith(("SDFH", "DFF"))]
+                 if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in held)
+                 and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in facing)
+                 and inst.isPlaced() and inst.getMaster().getName().startswith(("SDFH", "DFF"))]
         pins = []
         for inst in self.block.getInsts():
             if inst.getMaster().getName() != "fakeram_256x64":
