@@ -224,14 +224,24 @@ with every bench run passing. The survivors:
 
 * Mutant 0 is the former mutant 0 (an age bit of one pair of entries).
 * Mutant 21 is the former mutant 19 (the second queue place's valid bit in
-  the per-slot report).
+  the per-slot report). The ``queues`` run's new ``eight banks`` phase
+  catches it (below).
 * Mutant 24 holds at 0 one bit of ``own_leader[k] & older_than[i]``, so a
   port that holds two banks may take the leaders of both in one cycle when
   the older one is entry 10 of lane 2. The push then carries the OR of two
   IDs. A probe of a wrong vertex ID would miss or hit wrongly and show as a
   wrong result, so the bench never met this state: it needs one port of lane
   2 holding two banks, the leaders of both in the window, and entry 10 the
-  older. No run aims at a port holding two banks with both in the window.
-  A directed run for it is still to be written.
+  older. The ``eight banks`` phase below makes that state common, but not
+  at this one pair of entries, and the mutant still survives.
 * Mutants 97 and 99 are the former mutants 97 and 99.
+
+The ``queues`` run then gained an ``eight banks`` phase: all four lanes send
+long lists over the same eight banks, so that each port queues probes of two
+or three banks while the window holds the oldest entries of several of them,
+and ``PROBE_COUNT`` must come out exact (6,571). With every lane's mutant of
+the own-pick line (one older entry ignored), the phase alone reads 125
+probes short, against 12 and 16 for the earlier exact phases. The same check
+then gave 100%, 99.4%, 28 of 30 and 18 of 20; mutant 21 is caught by
+``test=queues``, and mutants 0, 24, 97 and 99 survive as above.
 

@@ -1379,11 +1379,12 @@ module bfs_checker_tb;
   // QUEUE-FULL LISTS
   // Every list falls in the same four banks. A lane keeps one port per bank that it holds,
   // so each lane fills four ports, and every bank is wanted by all four lanes at once.
-  int queue_banks [4];
+  int queue_banks [16];
+  int queue_bank_count = 4;
   int id_uses [int unsigned];
 
   function automatic void choose_queue_banks();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < queue_bank_count; i++) begin
       bit taken;
       do begin
         queue_banks[i] = random_range(RNG_GRAPH, 0, 15);
@@ -1399,14 +1400,15 @@ module bfs_checker_tb;
     frontier[id >> 6][id & 63] = 1'b1;
   endfunction
 
-  // Sources in the four banks, none of them in the frontier
+  // Sources in the chosen banks, none of them in the frontier
   function automatic void make_queue_list(int offset, int count);
     id_queue_t ids;
     bit taken [int unsigned];
     ids = {};
     while (ids.size() < count) begin
       int unsigned candidate;
-      candidate = 32'((random_range(RNG_GRAPH, 0, 255) << 10) | (queue_banks[random_range(RNG_GRAPH, 0, 3)] << 6)
+      candidate = 32'((random_range(RNG_GRAPH, 0, 255) << 10)
+                      | (queue_banks[random_range(RNG_GRAPH, 0, queue_bank_count - 1)] << 6)
                       | random_range(RNG_GRAPH, 0, 63));
       if (!frontier_bit(candidate) && !taken.exists(candidate)) begin
         taken[candidate] = 1'b1;
@@ -1621,13 +1623,17 @@ module bfs_checker_tb;
 
   function automatic void check_queue_pass(string phase, bit exact);
     int rate;
+    string banks;
     rate = queue_rate(64'(rate_probes), 64'(rate_cycles));
-    $display("bench: %s: banks %0d %0d %0d %0d, lists per lane %0d %0d %0d %0d", phase,
-             queue_banks[0], queue_banks[1], queue_banks[2], queue_banks[3],
+    banks = "";
+    for (int i = 0; i < queue_bank_count; i++)
+      banks = {banks, $sformatf(" %0d", queue_banks[i])};
+    $display("bench: %s: banks%s, lists per lane %0d %0d %0d %0d", phase, banks,
              lane_requests[0], lane_requests[1], lane_requests[2], lane_requests[3]);
     $display("bench: %s: %0d probes in %0d cycles, %0d per 1,000 cycles", phase, rate_probes, rate_cycles, rate);
     if (rate < (exact ? QUEUE_RATE_MIN : QUEUE_RATE_HITS_MIN))
-      report_error($sformatf("%s: %0d probes per 1,000 cycles, so the four banks were not kept busy", phase, rate));
+      report_error($sformatf("%s: %0d probes per 1,000 cycles, so the %0d banks were not kept busy", phase, rate,
+                             queue_bank_count));
 
     // Neighbors dropped after a hit would count as held, so the floor needs passes without hits
     if (exact) begin
@@ -1635,7 +1641,7 @@ module bfs_checker_tb;
       if (waiting_probes() < HELD_MIN)
         report_error($sformatf("%s: only %0d neighbors held, so the ports were not kept full", phase, waiting_probes()));
     end
-    check_probe_figures(phase, 4);
+    check_probe_figures(phase, queue_bank_count);
   endfunction
 
   // PASS CONTROL
@@ -3264,6 +3270,16 @@ module bfs_checker_tb;
     check_probe_figures("long lists one at a time", 4);
   endtask
 
+  // Eight banks for the four ports of a lane, so that a port queues probes of two or three
+  // banks while the window holds the oldest entries of several of them. The port must then
+  // take only the oldest, and a second push in that cycle shows in the exact PROBE_COUNT.
+  task automatic run_eight_bank_pass();
+    queue_bank_count = 8;
+    prepare_queue_pass(1'b0);
+    run_queue_pass(next_pass_number(current_pass), "eight banks", 1'b1);
+    queue_bank_count = 4;
+  endtask
+
   task automatic test_queues();
     test_queue_full();
     test_reset_queues();
@@ -3271,6 +3287,7 @@ module bfs_checker_tb;
       run_contention_pass(lane);
     run_order_pass();
     run_rate_pass();
+    run_eight_bank_pass();
   endtask
 
   // MAIN
