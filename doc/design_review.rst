@@ -617,7 +617,7 @@ flow that has not run yet.
        before the port's choice between them. The model's rate moves from
        10.19 to 10.14 probes per cycle (seed 1), the bench's from 9,863 to
        9,853. Synthesis maps the crossbar unit and each lane as modules of
-       their own. Without wires the window's longest path is about 760 ps
+       their own. Without wires the window's longest path is 770 ps
        and the grant loop 444 ps (was 781 and 745).
      - bench (16 of 16), model (seeds 1 to 3, peak), mutants; runs r32 to
        r34 (``r32_mapping.rst``); placed setup open

@@ -307,7 +307,7 @@ core, so the mapper relaxes every other path towards it. The window now
 keeps the held banks per entry in flops, counts free ranks only to four and
 reads each port's own pick and each free rank out of the window before the
 port's choice, and synthesis maps the crossbar unit and each lane as modules
-of their own. Without wires the window's longest path is then about 760 ps
+of their own. Without wires the window's longest path is then 770 ps
 and the grant loop 444 ps. The decoder's byte-offset loop and its running-ID add are the
 next paths to watch, so the decoder keeps only the offset update and one adder
 inside single-cycle loops. For every byte of its two held rows it works out,
@@ -326,14 +326,18 @@ cycle from a registered enable, so ``list_data`` goes straight into flops and
 The crossbar unit sits in the middle of the north arm's south strip, just above
 the bank rows. The banks' address pins lie at the top of each bank, on the
 side of its read channel, between x = 18.9 and 185.8 um and at y = 68 and
-112 um. Placement holds the unit's 2,192 flops in a block at x = 75 to 145 um
+112 um. Placement holds the unit's 2,229 loop flops in a block at x = 75 to 145 um
 and y = 119 to 146 um during global placement, in the order that a placement
 by wirelength gives them, and frees them for legalization. From the block's
 centre, about (109, 132) um, the farthest pin is 154 um away, inside the
 160 um of the forward budget. The flops fill 0.38 of the block. A block of
 50 x 22 um, at 0.74, overflowed global routing around it (DR57). Left free, the unit went to x = 125 to 250 um,
 east of every bank, after the windows (run r30a). The floorplan check in CI
-holds the unit's flops to an extent of 80 um and a reach of 160 um.
+holds the unit's flops to an extent of 80 um and a reach of 160 um. The
+unit's 624 registers towards the windows (port banks, return select and
+slot status) take no grant, so they are neither held nor fed from the unit's
+clock tap. Held with the rest, they doubled the overflow around the block
+(DR59).
 
 The plan puts each lane's window between its decoder and the crossbar unit.
 Placement does not hold the windows. Their pick logic fills free space, so
@@ -517,8 +521,10 @@ failing test, and is recorded with it. One has been made since freeze:
 * South band, west and middle. The 16 banks stand in two rows of eight, in
   facing pairs (MY and R0) around channels that hold each bank's read register
   and bit select.
-* East arm (x > 0.6 W, y < 0.55 H). The dispatcher and both regfiles sit near
-  the notch's south edge, where requests leave. The collector and result queue
+* East arm (x > 0.6 W, y < 0.55 H). The dispatcher and both regfiles sit at
+  the east end of the notch's south edge, where requests leave. Every wire
+  between the arms passes the notch corner, so the regfiles, which block M2
+  to M4, stay clear of it (DR58). The collector and result queue
   sit at the south edge, where results leave.
 * The control bridge and the ``cfg_clk`` logic are at the west end of the
   south edge, by their pins. The scan ports are on the west edge.

@@ -437,8 +437,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # Every net is routed, so that the clock nets meet the congestion that they will meet later. Later
-# rounds reroute only the nets that a round changed.
-global_route
+# rounds reroute only the nets that a round changed. Balancing needs the clock routes' lengths, not
+# a legal route, so the congestion iterations are capped: on runs r30b and r31 this route ran for
+# 60 and 34 minutes and was stopped. The routing stage routes every net again in full.
+global_route -congestion_iterations 10 -allow_congestion
 
 # Output arrival of every cell on the way from the root to a leaf driver
 proc report_branch {leaf} {

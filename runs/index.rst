@@ -378,3 +378,36 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 117,486
      - not read
      - ``r30_crossbar.rst``
+   * - r32
+     - pick with held banks per entry (first form), every module mapped alone, regfiles moved (8 threads)
+     - placement; floorplan check failed (a scan chain behind 20 buffers)
+     - -142.3 (90 ps margin)
+     - -120.4
+     - -11.9 (FF, before the tree)
+     - 6,008 (global placement, two extra iterations)
+     - not routed
+     - 133,922
+     - not read
+     - ``r32_mapping.rst``
+   * - r33
+     - 1d41f29, every module mapped alone, synthesis buffers removed (6 threads)
+     - global placement diverged, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 143,314
+     - not read
+     - ``r32_mapping.rst``
+   * - r34
+     - 1d41f29, 8e4b4ab (8 threads)
+     - placement
+     - -46.9 (ideal clock, 30 ps); -106.9 with the 90 ps margin
+     - -0.3
+     - -11.9 (FF, before the tree)
+     - 4,776 (placement, two extra iterations)
+     - not routed
+     - 139,748
+     - 19,665
+     - ``r32_mapping.rst``

@@ -6,7 +6,7 @@ fetches the vertex's in-neighbor list from the tile's router stop, probes the
 neighbors against the current frontier (256K source vertices in 16 SRAM banks)
 and reports the first neighbor found in the frontier as the vertex's parent. It
 is built flat in ASAP7 for 1.0 GHz, with four lanes, 22 SRAM macros and about
-117,000 standard cells, on an L-shaped outline around the router stop.
+140,000 standard cells, on an L-shaped outline around the router stop.
 
 ![Routed layout of run r16, commit cbde7bf](runs/r16_final.png)
 
@@ -88,21 +88,26 @@ Liberty and is an estimate, as is power.
 Since release 1.0 the probe engine has a crossbar unit (DR48 to DR55): every
 flop that a grant updates, the probe ports with a two-entry queue each, the
 arbiters and the probes in flight, in one unit that exchanges registered
-signals with the windows. The bench (16 of 16 items, 9,863 probes per 1,000
-cycles and a peak of 16), coverage (100% of lines, 99.4% of branches),
-mutants (27 of 30 and 17 of 20) and the four-state reset simulation pass on
-it. The flow holds the unit's flops in a block above the bank rows during
-global placement, gives them a clock tap of their own, repairs slew at global
-route on per-layer values from the kit's extraction, limits fanout to 16, and
-builds single-cut M3 pads on the grid's rail stacks by macro pins.
+signals with the windows. The window's pick reads only flops (DR56), and
+synthesis maps the crossbar unit and each lane as modules of their own. The
+bench (16 of 16 items, 9,853 probes per 1,000 cycles and a peak of 16),
+coverage (100% of lines, 99.4% of branches), mutants (28 of 30 and 18 of 20)
+and the four-state reset simulation pass on it. The flow holds the unit's
+loop cells in a block above the bank rows during global placement, gives
+them a clock tap of their own, repairs slew at global route on per-layer
+values from the kit's extraction, limits fanout to 16, and builds single-cut
+M3 pads on the grid's rail stacks by macro pins. The bitmap regfiles sit at
+the east end of the notch's south edge (DR58).
 
 This RTL has not been routed, so every figure below is still release 1.0's
-RTL as run r29 measured it. Its placement (run r30b, `runs/r30_crossbar.rst`)
-puts the unit within 151 um of every bank address pin, against about 200 um
-before, but reads -122.0 ps at SS with an ideal clock: the window's pick loop
-and the unit's grant loop are too deep in logic (DR56), and the held block
-congests global routing (DR57). Equivalence, crossings, scan, gate-level
-simulation and the layout checks have not run on it.
+RTL as run r29 measured it. Its latest placement (run r34,
+`runs/r32_mapping.rst`) puts the unit within 153 um of every bank address
+pin and reads -46.9 ps at SS with an ideal clock and 30 ps of uncertainty,
+TNS -0.28 ns on 46 endpoints, of which the core's own paths miss by at most
+14.9 ps (run r30b: -122.0 ps, TNS -108.9 ns). A global route of it
+overflows by 4,776 after two extra iterations, most of it around the unit's
+block. Equivalence, crossings, scan, gate-level simulation and the layout
+checks have not run on it.
 
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
 utilization gives: a die of 349.056 x 218.160 um (76,150.1 um2 bounding box,
@@ -199,7 +204,9 @@ wirelength twice, once to order the unit's held flops. `.ci/run` on a clean
 clone of commit a872a6c, with an empty `HOME`, passed in 21.7 minutes while a
 placement on 6 threads shared the machine, over the 20 minutes that CI aims
 at; on commit fa15194, before the new `queues` run and the second placement,
-it passed in 13.2 minutes with the machine otherwise idle.
+it passed in 13.2 minutes with the machine otherwise idle. On commit 8e4b4ab,
+whose synthesis maps modules one by one, it passed in 21.1 minutes on 7 of
+the 15 cores while a placement ran on the other 8.
 
 Other targets:
 
