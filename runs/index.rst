@@ -402,7 +402,7 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - ``r32_mapping.rst``
    * - r34
      - 1d41f29, 8e4b4ab (8 threads)
-     - placement
+     - placement; clock tree stopped in its first balancing round (sinks at 259 to 405 ps on global routes)
      - -46.9 (ideal clock, 30 ps); -106.9 with the 90 ps margin
      - -0.3
      - -11.9 (FF, before the tree)

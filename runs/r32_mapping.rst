@@ -223,6 +223,39 @@ under the first two bank pairs, where lane 1's window now lies.
 Run r34's placement: the bitmap regfiles at the east end of the notch's
 south edge, the crossbar unit's block above the bank rows.
 
+With ten extra iterations (about a minute each on 4 threads) the same route
+reads 1,696 (M2 530, M6 518, M4 341): 574 at the notch corner, about 540
+around the unit's block and about 360 at the south edge under the first
+bank pair. The notch corner is the part that the iterations hardly move. The
+core's notch edge lies 4.4 um east of bank 7, so the M2 and M4 wires between
+the arms pass through that gap or over the banks on M6. Of the 701 nets in
+the overflowed cells there (x = 198 to 215, y = 98 to 122 um), 400 join the
+north arm and the east arm directly. Lanes 2 and 3's windows lie in the east
+arm (x = 217 to 305 um) and lane 3's decoder reaches x = 315 um, while the
+crossbar unit, the decoders' buffers and the ingress are in the north arm,
+so the corner carries the lanes' traffic. Keeping those two windows and
+decoder out of the east arm is the next change to try.
+
 The clock tree stage's first global route now stops after ten congestion
 iterations and lets congestion through, since balancing needs only the clock
 routes' lengths and the routing stage routes every net again.
+
+Run r34's clock tree
+--------------------
+
+The tree stage's first global route, capped at ten iterations, took 50
+minutes, dropping the clock NDR on the crossbar tap's nets and the root to
+relieve congestion. Its first balancing round read::
+
+    cts: crossbar tap at (134.4, 132.0) drives 128 leaf drivers
+    cts: balance round 0, sinks from 259.4 to 405.1 ps, leaf midpoints from 259.4 to 404.8, target 394.8
+    cts: branch to clkbuf_north 181.6, clkbuf_north_1 250.6, clkbuf_north_1_7 326.2, g_lane\[2\].u_lane.u_decoder.g_row\[1\].u_row_gate.u_icg_clone13 403.8
+    cts: 548 delay buffers added, 0 removed
+
+The latest sinks, a clock gate of lane 2's decoder under the north tap, come
+at 405 ps on global routes, above the insertion limit of 350 ps (r29: 336.7
+extracted), so balancing would raise the whole tree to about 395 ps. The
+incremental route of that round had not finished when the run was stopped
+to close the session, so the stage wrote no database. Insertion is now the
+first thing to fix at the tree: the north branch's route to the decoders'
+row gates through the congested strip.

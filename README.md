@@ -206,7 +206,9 @@ placement on 6 threads shared the machine, over the 20 minutes that CI aims
 at; on commit fa15194, before the new `queues` run and the second placement,
 it passed in 13.2 minutes with the machine otherwise idle. On commit 8e4b4ab,
 whose synthesis maps modules one by one, it passed in 21.1 minutes on 7 of
-the 15 cores while a placement ran on the other 8.
+the 15 cores while a placement ran on the other 8, and on commit e25ce91,
+with the bench's new queue phase, in 22.2 minutes the same way beside the
+clock tree stage.
 
 Other targets:
 
