@@ -97,14 +97,15 @@ proc place_fixed {name x y orientation} {
 }
 
 # Frontier banks: two rows of eight, facing pairs around read channels
+# The rows stand on the south edge, so that a band of rows runs between their tops and the north
+# arm. Every wire between the arms passes the notch corner, and with the rows under the north arm
+# (through run r34) only the 4.4 um beside bank 7 was open on every layer there: global routing
+# overflowed at the corner on the nets of the windows that placement puts in the east arm.
 set bank_channel 16.416
 set banks [instances_of fakeram_256x64]
 lassign [master_size fakeram_256x64] bank_width bank_height
 set pair_pitch [expr {2 * $bank_width + $bank_channel}]
-set stack_bottom [snap_down [expr {$notch_core_y - 2 * $bank_height}] $y_grid]
-if {$stack_bottom - $core_bottom < 14.0} {
-    set stack_bottom $core_bottom
-}
+set stack_bottom $core_bottom
 foreach name $banks {
     set index [lsearch -exact $banks $name]
     set column [expr {$index % 8}]
@@ -185,9 +186,10 @@ proc ports_of {args} {
     return [lsort -dictionary $names]
 }
 
-set south_west_end [expr {$core_left + 0.25 * $arm_width}]
-place_edge_pins [ports_of cfg_clk cfg_rst_n core_rst_n csr_*] south $core_left $south_west_end 0
-place_edge_pins [ports_of res_*] south $notch_x $core_right 0
+# The control port takes the east end of the south edge, since the bank rows cover its west part
+set control_width 58.0
+place_edge_pins [ports_of res_*] south $notch_x [expr {$core_right - $control_width - 4.0}] 0
+place_edge_pins [ports_of cfg_clk cfg_rst_n core_rst_n csr_*] south [expr {$core_right - $control_width}] $core_right 0
 place_edge_pins [ports_of list_*] notch_west [expr {$notch_y + $m}] $core_top $notch_x
 place_edge_pins [ports_of req_*] notch_south [expr {$notch_x + 2 * $m}] $core_right $notch_y
 place_edge_pins [ports_of scan_*] west $core_bottom $core_top 0

@@ -16,6 +16,98 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# READ CHANNELS
+# During global placement only a strip beside each bank's pins stays open in the channels between
+# facing banks, for the banks' read logic. Left open, the channels filled with a lane's window, whose
+# nets then crossed the bank columns on M6, the only free horizontal layer over a bank (run r35).
+# The blockages go once global placement is done, so that repair and the tree can use the channels.
+set channel_strip 3.5
+set channel_blockages {}
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        lappend banks $inst
+    }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set strip [expr {round($channel_strip * $dbu)}]
+foreach bank $banks {
+    if {[$bank getOrient] ne "MY"} {
+        continue
+    }
+    set box [$bank getBBox]
+    set facing {}
+    foreach other $banks {
+        set other_box [$other getBBox]
+        if {[$other getOrient] eq "R0" && [$other_box xMin] > [$box xMax] && [$other_box yMin] == [$box yMin]} {
+            lappend facing [$other_box xMin]
+        }
+    }
+    if {![llength $facing]} {
+        continue
+    }
+    lappend channel_blockages [odb::dbBlockage_create $block [expr {[$box xMax] + $halo + $strip}] \
+        [expr {[$box yMin] - $halo}] [expr {[tcl::mathfunc::min {*}$facing] - $halo - $strip}] [expr {[$box yMax] + $halo}]]
+}
+puts "place: [llength $channel_blockages] read channels open only $channel_strip um beside the pins"
+
+# BANK READ LOGIC
+# Each bank's read register, bit select and read gate are held beside the bank's pins during global
+# placement, each read flop level with its read-data pin. Left free, the bit selects of most banks
+# went to the one channel under the crossbar unit's middle, and their 64 read nets each crossed up
+# to three bank columns there (run r35: 576 of the 1,162 nets through the overflowed cells).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_y0 [[$block getCoreArea] yMin]
+set bank_of [dict create]
+foreach bank $banks {
+    regexp {^(g_bank\[\d+\])\.} [string map {\\ {}} [$bank getName]] -> key
+    dict set bank_of $key $bank
+}
+set held_bank_cells {}
+set bank_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp {^(g_bank\[\d+\])\.u_bank\.} [string map {\\ {}} [$inst getName]] -> key]} {
+        dict lappend bank_cells $key $inst
+    }
+}
+dict for {key cells} $bank_cells {
+    set bank [dict get $bank_of $key]
+    set box [$bank getBBox]
+    if {[$bank getOrient] eq "MY"} {
+        set column_x [expr {[$box xMax] + $halo}]
+        set inward 1
+    } else {
+        set column_x [expr {[$box xMin] - $halo}]
+        set inward -1
+    }
+    set first_pin [[$bank findITerm {rd_out[0]}] getBBox]
+    set last_pin [[$bank findITerm {rd_out[63]}] getBBox]
+    set middle_y [expr {([$first_pin yMin] + [$last_pin yMax]) / 2}]
+    set others 0
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {[regexp {\.read_word\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+            set pin [[$bank findITerm "rd_out\[$bit\]"] getBBox]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set x $column_x
+        } else {
+            set y [expr {$middle_y + $others * $row_height}]
+            set x [expr {$column_x + $inward * round(1.5 * $dbu)}]
+            incr others
+        }
+        if {$inward < 0} {
+            set x [expr {$x - $width}]
+        }
+        set x [expr {$x / $site_width * $site_width}]
+        set y [expr {$core_y0 + ($y - $core_y0) / $row_height * $row_height}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held_bank_cells $inst
+    }
+}
+puts "place: [llength $held_bank_cells] cells of [dict size $bank_cells] banks held beside their read pins"
+
 # CROSSBAR UNIT
 # The crossbar unit's flops are held in a block in the middle of the banks' address pins while the
 # rest is placed, in the order that a placement by wirelength gives them. Left free, the unit went
@@ -25,7 +117,7 @@ file mkdir $report_dir
 # the flops are held in place instead and freed again after global placement. At 50 x 22 um the
 # block held the flops at 0.74 of its area, and global routing overflowed around it (run r30b).
 global_placement -density $place_density
-set crossbar_box {75.06 119.07 145.0 146.07}
+set crossbar_box {75.06 90.99 145.0 117.99}
 set crossbar_flops {}
 foreach inst [$block getInsts] {
     if {[crossbar_loop_cell [$inst getName]]} {
@@ -75,6 +167,12 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 }
 foreach item $crossbar_flops {
     [lindex $item 0] setPlacementStatus PLACED
+}
+foreach inst $held_bank_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # SCAN CHAINS

@@ -19,10 +19,10 @@ PIN_SIDES = [
     ("list_", "notch_west"),
     ("req_", "notch_south"),
     ("res_", "south_east"),
-    ("csr_", "south_west"),
-    ("cfg_clk", "south_west"),
-    ("cfg_rst_n", "south_west"),
-    ("core_rst_n", "south_west"),
+    ("csr_", "south_east"),
+    ("cfg_clk", "south_east"),
+    ("cfg_rst_n", "south_east"),
+    ("core_rst_n", "south_east"),
     ("scan_", "west"),
 ]
 
@@ -255,7 +255,6 @@ class Checker:
 
     def pins(self):
         margin = float(self.settings["core_margin"][0])
-        south_west_end = margin + 0.25 * (self.notch_x - 2 * margin)
         tolerance = 0.25
         for bterm in self.block.getBTerms():
             name = bterm.getName()
@@ -275,7 +274,6 @@ class Checker:
                 self.fail(f"port {name} on {layer}, outside the signal layers")
             on_side = {
                 "west": x0 <= tolerance,
-                "south_west": y0 <= tolerance and x1 <= south_west_end,
                 "south_east": y0 <= tolerance and x0 >= self.notch_x,
                 "notch_west": abs(x1 - self.notch_x) <= tolerance and y0 >= self.notch_y,
                 "notch_south": abs(y1 - self.notch_y) <= tolerance and x0 >= self.notch_x,
