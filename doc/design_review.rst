@@ -657,3 +657,32 @@ flow that has not run yet.
        are not its registers towards the windows (the settings name them).
        The floorplan check measures the same set.
      - run r34 (``r32_mapping.rst``)
+   * - DR60
+     - Run r34: global routing of the placement overflows by 702 in the
+       25 um cell at the notch corner. Every wire between the north arm and
+       the east arm passes that corner, and with the bank rows stacked
+       under the north arm only the 4.4 um between bank 7 and the corner
+       are open on every layer, while over the banks only M6 runs east.
+       Lanes 2 and 3's windows sit in the east arm and talk to their
+       decoders and the crossbar unit in the north arm.
+     - medium
+     - The bank rows stand on the south edge, which opens a band of rows
+       28 um high between their tops and the north arm, and the crossbar
+       unit's block moves down with them, so its reach to the address pins
+       is unchanged. The control port's pins move to the east end of the
+       south edge. The corner's cells read 0 to 3 (run r35).
+     - runs r35 and r37 (``r35_floorplan.rst``); floorplan check in CI
+   * - DR61
+     - Run r35: 14,803 overflow, 13,203 of it between x = 100 and 150 um.
+       576 of the 1,162 nets through those cells run inside a bank's read
+       logic: the bit selects of most banks sat in the channel under the
+       crossbar unit's middle, which drives them, and each such bank's 64
+       read nets crossed the bank columns on M6. A lane's window filled the
+       western channels in the same way.
+     - medium
+     - Placement holds each bank's 78 read cells beside its pins, each
+       read flop level with its read-data pin, and closes the middle of
+       every read channel during global placement, leaving 3.5 um open
+       beside each bank's pins. By wirelength the probe reads 4,432 against
+       21,191 (run r37).
+     - runs r35 to r37 (``r35_floorplan.rst``)

@@ -131,7 +131,7 @@ the block takes 62,242.8 um2 of the tile.
    * - south edge, east arm
      - ``res_*``
      - M5
-   * - south edge, west end
+   * - south edge, east end
      - ``csr_*``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
      - M5
    * - west edge
@@ -189,7 +189,7 @@ Clock
 -----
 
 ``core_clk`` enters on M5 at the notch's inner corner, and ``cfg_clk`` on M5
-at the west end of the south edge. The block builds both trees itself.
+at the east end of the south edge. The block builds both trees itself.
 ``core_clk`` runs from a root buffer beside the pin through three taps and 96
 branch buffers to the clock gates and leaf buffers, with a leaf buffer of its
 own for each of the 24 macro clock pins (the implementation plan, Clocks and

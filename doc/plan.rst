@@ -323,28 +323,38 @@ The list input's skid entry loads the port's payload in every ready
 cycle from a registered enable, so ``list_data`` goes straight into flops and
 ``list_valid`` reaches only the count, pointer and ready logic.
 
-The crossbar unit sits in the middle of the north arm's south strip, just above
-the bank rows. The banks' address pins lie at the top of each bank, on the
-side of its read channel, between x = 18.9 and 185.8 um and at y = 68 and
-112 um. Placement holds the unit's 2,229 loop flops in a block at x = 75 to 145 um
-and y = 119 to 146 um during global placement, in the order that a placement
-by wirelength gives them, and frees them for legalization. From the block's
-centre, about (109, 132) um, the farthest pin is 154 um away, inside the
-160 um of the forward budget. The flops fill 0.38 of the block. A block of
-50 x 22 um, at 0.74, overflowed global routing around it (DR57). Left free, the unit went to x = 125 to 250 um,
-east of every bank, after the windows (run r30a). The floorplan check in CI
-holds the unit's flops to an extent of 80 um and a reach of 160 um. The
-unit's 624 registers towards the windows (port banks, return select and
-slot status) take no grant, so they are neither held nor fed from the unit's
-clock tap. Held with the rest, they doubled the overflow around the block
-(DR59).
+The crossbar unit sits in the middle of the band of rows between the bank
+rows and the north arm. The banks' address pins lie at the top of each bank,
+on the side of its read channel, between x = 18.9 and 185.8 um and at y = 40
+and 84 um. Placement holds the unit's 2,229 loop flops in a block at x = 75
+to 145 um and y = 91 to 118 um during global placement, in the order that a
+placement by wirelength gives them, and frees them for legalization. From
+the block's centre, about (109, 104) um, the farthest pin is about 154 um
+away, inside the 160 um of the forward budget. The flops fill 0.38 of the
+block. A block of 50 x 22 um, at 0.74, overflowed global routing around it
+(DR57). Left free, the unit went to x = 125 to 250 um, east of every bank,
+after the windows (run r30a). The floorplan check in CI holds the unit's
+flops to an extent of 80 um and a reach of 160 um. The unit's 624 registers
+towards the windows (port banks, return select and slot status) take no
+grant, so they are neither held nor fed from the unit's clock tap. Held with
+the rest, they doubled the overflow around the block (DR59).
+
+Each bank's read logic (read register, bit index, bit select, read flag and
+read gate, 78 cells) is held beside the bank's pins during global placement,
+each read flop level with its read-data pin, and the middle of every read
+channel is closed to placement then, so that only a strip of 3.5 um beside
+each bank's pins stays open. Left free, the bit selects followed the crossbar
+unit, which drives them, into the channel under its middle, and a lane's
+window filled the western channels. Both sent 64 nets a bank across the bank
+columns, where only M6 runs east (DR61).
 
 The plan puts each lane's window between its decoder and the crossbar unit.
 Placement does not hold the windows. Their pick logic fills free space, so
-lanes 0 and 1 go to the strip under the bank rows and lanes 2 and 3 to the
-east arm, and holding their flops as well made global placement diverge
-(run r30). The window and the crossbar unit exchange registered signals
-only, so this distance costs wire on paths that have a whole cycle.
+lanes 0 and 1 go to the north arm's south part, beside the band, and lanes 2
+and 3 to the east arm (run r37, placed by wirelength), and holding their
+flops as well made global placement diverge (run r30). The window and the crossbar unit exchange
+registered signals only, so this distance costs wire on paths that have a
+whole cycle.
 
 Through release 1.0 the strip was not kept: the port registers of lanes 0 and
 1 sat around x = 128 um and those of lanes 2 and 3 around x = 235 um, with the
@@ -516,18 +526,23 @@ failing test, and is recorded with it. One has been made since freeze:
 * North arm (x < 0.6 W, y > 0.55 H). The list ingress sits at the notch's west
   edge, where the list beats enter. The segment buffers stand in a row along
   the north edge with their pins facing west, each with its lane's decoder in
-  the channel on its pin side. The windows run along the arm's south strip,
-  each between its decoder and the crossbar unit in the strip's middle.
-* South band, west and middle. The 16 banks stand in two rows of eight, in
-  facing pairs (MY and R0) around channels that hold each bank's read register
-  and bit select.
+  the channel on its pin side. The windows run along the arm's south edge
+  and the band below it, each between its decoder and the crossbar unit in
+  the band's middle.
+* South band, west and middle. The 16 banks stand in two rows of eight on the
+  south edge, in facing pairs (MY and R0) around channels that hold each
+  bank's read register and bit select. Above them a band of rows, 28 um high,
+  joins the north arm to the east arm. Every wire between the arms passes the
+  notch corner, and with the bank rows under the north arm only 4.4 um beside
+  bank 7 was open on every layer there (DR60).
 * East arm (x > 0.6 W, y < 0.55 H). The dispatcher and both regfiles sit at
   the east end of the notch's south edge, where requests leave. Every wire
   between the arms passes the notch corner, so the regfiles, which block M2
   to M4, stay clear of it (DR58). The collector and result queue
   sit at the south edge, where results leave.
-* The control bridge and the ``cfg_clk`` logic are at the west end of the
-  south edge, by their pins. The scan ports are on the west edge.
+* The control port's pins are at the east end of the south edge, since the
+  bank rows cover its west part, and the control bridge and the ``cfg_clk``
+  logic sit by them. The scan ports are on the west edge.
 
 Macros sit on the placement grid with halos. Rows shorter than 14 um beside a
 macro get no taps in ASAP7, so macros stand flush with the core edge or leave

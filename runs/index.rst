@@ -411,3 +411,25 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 139,748
      - 19,665
      - ``r32_mapping.rst``
+   * - r35
+     - 1d41f29, bank rows on the south edge (8 threads)
+     - global placement; stopped in the repair after it
+     - not read
+     - not read
+     - not read
+     - 14,803 (global placement, two extra iterations); 21,191 by wirelength
+     - not routed
+     - 139,748
+     - not read
+     - ``r35_floorplan.rst``
+   * - r36
+     - 1d41f29, r35 with the banks' read logic held and the read channels at 30% of their sites (8 threads)
+     - global placement did not end (2,700 iterations at an overflow of 0.28 to 0.31), stopped
+     - not read
+     - not read
+     - not read
+     - 3,439 by wirelength
+     - not routed
+     - 139,748
+     - not read
+     - ``r35_floorplan.rst``

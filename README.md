@@ -92,12 +92,16 @@ signals with the windows. The window's pick reads only flops (DR56), and
 synthesis maps the crossbar unit and each lane as modules of their own. The
 bench (16 of 16 items, 9,853 probes per 1,000 cycles and a peak of 16),
 coverage (100% of lines, 99.4% of branches), mutants (28 of 30 and 18 of 20)
-and the four-state reset simulation pass on it. The flow holds the unit's
-loop cells in a block above the bank rows during global placement, gives
-them a clock tap of their own, repairs slew at global route on per-layer
-values from the kit's extraction, limits fanout to 16, and builds single-cut
-M3 pads on the grid's rail stacks by macro pins. The bitmap regfiles sit at
-the east end of the notch's south edge (DR58).
+and the four-state reset simulation pass on it. The bank rows stand on the
+south edge, with a band of rows between them and the north arm that opens
+the notch corner to the wires between the arms (DR60), and the control pins
+sit at the east end of the south edge. During global placement the flow
+holds the unit's loop cells in a block in that band, and each bank's read
+logic beside its pins with the read channels' middles closed (DR61). It
+gives the unit's flops a clock tap of their own, repairs slew at global
+route on per-layer values from the kit's extraction, limits fanout to 16,
+and builds single-cut M3 pads on the grid's rail stacks by macro pins. The
+bitmap regfiles sit at the east end of the notch's south edge (DR58).
 
 This RTL has not been routed, so every figure below is still release 1.0's
 RTL as run r29 measured it. Its latest placement (run r34,
@@ -105,9 +109,13 @@ RTL as run r29 measured it. Its latest placement (run r34,
 pin and reads -46.9 ps at SS with an ideal clock and 30 ps of uncertainty,
 TNS -0.28 ns on 46 endpoints, of which the core's own paths miss by at most
 14.9 ps (run r30b: -122.0 ps, TNS -108.9 ns). A global route of it
-overflows by 4,776 after two extra iterations, most of it around the unit's
-block. Equivalence, crossings, scan, gate-level simulation and the layout
-checks have not run on it.
+overflows by 4,776 after two extra iterations, 574 of it at the notch
+corner. The floorplan of DR60 and DR61 has been judged only by global routes
+of placements by wirelength (`runs/r35_floorplan.rst`): 4,432 overflow
+against 12,275 for r34's floorplan placed the same way. Its timing-driven
+placement (run r37) had not finished when this was written, so its setup
+is not known. Equivalence, crossings, scan, gate-level simulation and the
+layout checks have not run on the new RTL.
 
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
 utilization gives: a die of 349.056 x 218.160 um (76,150.1 um2 bounding box,
@@ -208,7 +216,10 @@ it passed in 13.2 minutes with the machine otherwise idle. On commit 8e4b4ab,
 whose synthesis maps modules one by one, it passed in 21.1 minutes on 7 of
 the 15 cores while a placement ran on the other 8, and on commit e25ce91,
 with the bench's new queue phase, in 22.2 minutes the same way beside the
-clock tree stage.
+clock tree stage. On commit bcfe26d, with the bank rows on the south edge,
+it passed in 35.2 minutes on 7 cores beside a placement on the other 8, of
+which the mutants took 12.7 minutes; that is well over the aim, and CI's
+time with the machine idle has not been measured since fa15194.
 
 Other targets:
 
