@@ -684,5 +684,6 @@ flow that has not run yet.
        read flop level with its read-data pin, and closes the middle of
        every read channel during global placement, leaving 3.5 um open
        beside each bank's pins. By wirelength the probe reads 4,432 against
-       21,191 (run r37).
-     - runs r35 to r37 (``r35_floorplan.rst``)
+       21,191, and run r37's timing-driven global placement 3,159 against
+       r34's 4,393.
+     - runs r35 to r37 (``r35_floorplan.rst``); placed setup not read

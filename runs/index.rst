@@ -433,3 +433,14 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 139,748
      - not read
      - ``r35_floorplan.rst``
+   * - r37
+     - 1d41f29, bcfe26d (8 threads)
+     - global placement; repair not finished when recorded
+     - not read
+     - not read
+     - not read
+     - 3,159 (global placement, two extra iterations); 4,432 by wirelength
+     - not routed
+     - 139,748
+     - not read
+     - ``r35_floorplan.rst``

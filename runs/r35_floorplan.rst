@@ -100,3 +100,46 @@ what is left lies around the crossbar unit's block.
      - 4,432
    * - banks under the north arm (r34's floorplan), for comparison
      - 12,275
+
+Run r37
+-------
+
+Run r37 is the committed flow (commit bcfe26d) on 8 threads. Its
+timing-driven global placement ended as r34's did, back at its best
+snapshot::
+
+    [WARNING GPL-0999] Revert to iter:  360 overflow: 0.226 HPWL: 1156016151
+
+The global route of its legalized global placement::
+
+    M2             1132320        550816           48.64%             6 /  1 / 1596
+    M4             1187702        540803           45.53%             4 /  1 / 473
+    M6             1129063        401347           35.55%             5 /  0 / 1039
+    Total          7310753       2535538           34.68%            16 / 11 / 3159
+
+.. list-table::
+   :header-rows: 1
+
+   * - global placement, timing-driven
+     - global-route overflow
+     - at the notch corner
+     - x = 75 to 150 um, y = 50 to 125 um
+   * - r34
+     - 4,393
+     - 702
+     - 1,722
+   * - r37
+     - 3,159
+     - 30
+     - 2,890
+
+The corner stays clear, and the demand fell by 5% (2,535,538 against
+2,665,294 tracks). What is left lies around the crossbar unit's block, now
+in the band, and is the next thing to work on. ``r37_global.png`` shows the
+global placement: the read channels hold only the strips of read logic
+beside the pins, and the unit's held flops stand in the band above the
+banks.
+
+Not done: r37's repair and legalization were still running when this was
+written, so its setup with an ideal clock is not known, and no clock tree,
+route or sign-off has run on the new floorplan.

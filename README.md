@@ -111,10 +111,11 @@ TNS -0.28 ns on 46 endpoints, of which the core's own paths miss by at most
 14.9 ps (run r30b: -122.0 ps, TNS -108.9 ns). A global route of it
 overflows by 4,776 after two extra iterations, 574 of it at the notch
 corner. The floorplan of DR60 and DR61 has been judged only by global routes
-of placements by wirelength (`runs/r35_floorplan.rst`): 4,432 overflow
-against 12,275 for r34's floorplan placed the same way. Its timing-driven
-placement (run r37) had not finished when this was written, so its setup
-is not known. Equivalence, crossings, scan, gate-level simulation and the
+of global placements (`runs/r35_floorplan.rst`): run r37's timing-driven
+global placement overflows global routing by 3,159 after two extra
+iterations against r34's 4,393, with 30 at the notch corner against 702;
+what is left lies around the crossbar unit's block. Its repair had not
+finished when this was written, so its setup is not known. Equivalence, crossings, scan, gate-level simulation and the
 layout checks have not run on the new RTL.
 
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
