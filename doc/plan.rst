@@ -325,7 +325,7 @@ cycle from a registered enable, so ``list_data`` goes straight into flops and
 
 The crossbar unit sits in the middle of the band of rows between the bank
 rows and the north arm. The banks' address pins lie at the top of each bank,
-on the side of its read channel, between x = 18.9 and 185.8 um and at y = 40
+on the side of its read channel, between x = 18.9 and 185.8 um and at about y = 40
 and 84 um. Placement holds the unit's 2,229 loop flops in a block at x = 75
 to 145 um and y = 91 to 118 um during global placement, in the order that a
 placement by wirelength gives them, and frees them for legalization. From
