@@ -686,4 +686,5 @@ flow that has not run yet.
        beside each bank's pins. By wirelength the probe reads 4,432 against
        21,191, and run r37's timing-driven global placement 3,159 against
        r34's 4,393.
-     - runs r35 to r37 (``r35_floorplan.rst``); placed setup not read
+     - runs r35 to r37 (``r35_floorplan.rst``); r37's placement reads
+       -2.0 ps with an ideal clock, on a reset-bypass path only

@@ -435,10 +435,10 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - ``r35_floorplan.rst``
    * - r37
      - 1d41f29, bcfe26d (8 threads)
-     - global placement; repair not finished when recorded
-     - not read
-     - not read
-     - not read
+     - placement
+     - -2.0 (ideal clock, 30 ps); -62.0 with the 90 ps margin
+     - -0.002
+     - -12.0 (FF, before the tree)
      - 3,159 (global placement, two extra iterations); 4,432 by wirelength
      - not routed
      - 139,748

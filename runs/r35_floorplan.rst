@@ -140,6 +140,15 @@ global placement: the read channels hold only the strips of read logic
 beside the pins, and the unit's held flops stand in the band above the
 banks.
 
-Not done: r37's repair and legalization were still running when this was
-written, so its setup with an ideal clock is not known, and no clock tree,
-route or sign-off has run on the new floorplan.
+After repair and legalization, r37's placement reads -62.0 ps at SS with
+the placement's 90 ps of uncertainty (r34: -106.9 ps). With an ideal clock and
+the specification's 30 ps it reads -2.0 ps, TNS -2.0 ps, on one endpoint
+(r34: -46.9 ps, TNS -0.28 ns, 46 endpoints)::
+
+    1     -2.0  core_rst_n -> list_ready
+
+That path runs through the reset synchronizers' scan bypass, which exists
+only because the flow's constraints leave ``scan_mode`` free; the functional
+mode holds it at 0. Every path of the core meets at placement.
+
+Not done: no clock tree, route or sign-off has run on the new floorplan.

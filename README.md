@@ -114,8 +114,10 @@ corner. The floorplan of DR60 and DR61 has been judged only by global routes
 of global placements (`runs/r35_floorplan.rst`): run r37's timing-driven
 global placement overflows global routing by 3,159 after two extra
 iterations against r34's 4,393, with 30 at the notch corner against 702;
-what is left lies around the crossbar unit's block. Its repair had not
-finished when this was written, so its setup is not known. Equivalence, crossings, scan, gate-level simulation and the
+what is left lies around the crossbar unit's block. Its placement reads
+-2.0 ps at SS with an ideal clock and 30 ps of uncertainty, on one endpoint,
+a reset-bypass path that the functional mode does not have, so every path
+of the core meets at placement; no clock tree or route has run on it. Equivalence, crossings, scan, gate-level simulation and the
 layout checks have not run on the new RTL.
 
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
