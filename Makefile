@@ -287,3 +287,28 @@ model:
 	python3 model/bfs_model.py --selftest
 	python3 model/bfs_model.py --throughput
 	python3 model/bfs_model.py --peak
+
+# WORKLOAD AT 5 LANES
+# A copy of the top with 5 lanes, the most that the interface accepts, where the goal is 11,250
+# probes per 1,000 cycles. The RTL misses it, so this run fails and stays out of CI as a listed miss.
+LANES5_DIR := build/lanes5
+LANES5_SEEDS := 1 2 3 4 5 6 7 8
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+
+.PHONY: lanes5-workload
+lanes5-workload:
+	@mkdir -p $(LANES5_DIR)
+	sed 's/parameter int LANES = 4$$/parameter int LANES = 5/' rtl/bfs_checker.sv > $(LANES5_DIR)/bfs_checker.sv
+	grep -q "parameter int LANES = 5$$" $(LANES5_DIR)/bfs_checker.sv
+	verilator --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module bfs_checker_tb \
+		+define+BENCH_LANES=5 --Mdir $(LANES5_DIR)/obj -o bench tests/clock_gate_model.v tb/macros/*.sv \
+		$(filter-out rtl/bfs_checker.sv,$(RTL_FILES)) $(LANES5_DIR)/bfs_checker.sv $(BENCH_FILES) \
+		> $(LANES5_DIR)/build.log 2>&1 || (tail -20 $(LANES5_DIR)/build.log; exit 1)
+	@status=0; \
+	for seed in $(LANES5_SEEDS); do \
+		log=$(LANES5_DIR)/workload_$$seed.log; \
+		$(LANES5_DIR)/obj/bench +test=workload +seed=$$seed > $$log 2>&1; \
+		echo "seed $$seed: $$(grep -E '^FIGURE|^BENCH' $$log | tr '\n' ' ')"; \
+		grep -q "^BENCH PASS" $$log || status=1; \
+	done; \
+	exit $$status

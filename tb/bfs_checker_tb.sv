@@ -2180,8 +2180,8 @@ module bfs_checker_tb;
     run_pass(random_range(RNG_TEST, 1, 15), 32'h0, 1'b1, 200000);
     rate = rate_cycles > 0 ? int'((1000 * longint'(rate_probes)) / rate_cycles) : 0;
     $display("FIGURE probes_per_kcycle %0d", rate);
-    if (rate < 9000)
-      report_error($sformatf("%0d probes per 1,000 cycles, below the specification's 9,000", rate));
+    if (rate < 2250 * LANES)
+      report_error($sformatf("%0d probes per 1,000 cycles, below the specification's %0d", rate, 2250 * LANES));
   endtask
 
   task automatic test_peak();

@@ -17,8 +17,6 @@ package bfs_checker_tb_pkg;
   localparam logic [7:0] ADDR_REQUEST_COUNT  = 8'h34;
   localparam logic [7:0] ADDR_BRIDGE         = 8'hFC;
 
-  localparam logic [31:0] ID_VALUE = 32'hBF5C_0004;
-
   // ERROR bits
   localparam int ERR_LIST_COUNT    = 0;
   localparam int ERR_LIST_TAG      = 1;
@@ -34,7 +32,13 @@ package bfs_checker_tb_pkg;
   localparam int RANGE_SIZE    = 4096;
   localparam int SOURCE_COUNT  = 1 << 18;
   localparam int FRONTIER_BEATS = 1024;
+  // A 4-lane build unless the bench is compiled with BENCH_LANES
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = 4;
+`endif
+  localparam logic [31:0] ID_VALUE = 32'hBF5C_0000 | 32'(LANES);
   localparam int SLOTS = 4;
 
   // Malformed list kinds planted by the router
