@@ -164,7 +164,8 @@ until the transfer completes. The block's ``list_ready`` does not depend on
 ``list_valid`` or on the beat's payload.
 
 The block has one parameter, ``LANES`` (3 to 5, 4 by default). Throughput
-figures in this document are for 4 lanes.
+figures in this document are for 4 lanes. At 5 lanes the block does not reach
+2.25 probes per lane per cycle on the workload below.
 
 Pass
 ----

@@ -259,10 +259,15 @@ ports idle while the window holds entries of other banks. The rule costs about
 that another lane won (32.5% under release 1.0's rule), so conflicts between
 lanes remain the limit.
 
-At 5 lanes the rule gives 11.12, 11.18 and 11.15 probes per cycle at seeds 1
-to 3, short of that count's goal of 11.25. A window of 16 does not help, and
-five places per port give 11.28 at seed 1. A 5-lane build would therefore need
-more places per port and new measurements before its goals could be locked.
+At 5 lanes the model gives 11.12, 11.18 and 11.15 probes per cycle at seeds 1
+to 3 under this rule, short of that count's goal of 11.25. A window of 16 does
+not help, and five places per port give 11.28 at seed 1.
+
+The RTL misses the 5-lane goal. Built with 5 lanes, the bench's workload run
+measures 11,053 to 11,132 probes per 1,000 cycles at seeds 1 to 8 against
+11,250 (``make lanes5-workload`` on commit 223272b,
+``runs/lanes5_workload.rst``). A 5-lane build would need more places per port
+before its goals could be met.
 
 Timing
 ------

@@ -444,3 +444,6 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 139,748
      - not read
      - ``r35_floorplan.rst``
+
+Runs of the bench alone are recorded beside these: ``mutants.rst`` for the
+mutants, and ``lanes5_workload.rst`` for the workload on a 5-lane build.

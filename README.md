@@ -67,6 +67,7 @@ Liberty and is an estimate, as is power.
 | hold at FF | >= 0 | +0.08 ps (both modes); r16's -1.4 ps scan path closed by the ECO's hold swap | sign-off `slack` |
 | sustained probe rate | >= 9,000 per 1,000 cycles | 9,508 | sign-off `bench`, `test=workload,seed=1` |
 | peak probe rate | 16 in one cycle | 16 | sign-off `bench`, `test=peak,seed=1` |
+| sustained probe rate at 5 lanes | 2.25 per lane, >= 11,250 per 1,000 cycles | 11,053 to 11,132 at seeds 1 to 8, a miss (commit 223272b, RTL of the crossbar unit) | `make lanes5-workload`, `runs/lanes5_workload.rst` |
 | size | about 106,000 cells at freeze, at most 212,000 | 111,540 synthesized, macros included | sign-off `size` |
 | outline | the frozen L, 349.056 x 218.160 um | 76,150.1 um2 die; utilization 52.1% at the start, 57.86% routed | sign-off `goals`; `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
 | scan | 12 balanced chains | 12 chains of 1,206 to 1,207 flops, 1 lockup latch; shift simulation of the final netlist passes | `scripts/own_checks.sh` |
@@ -236,6 +237,7 @@ Other targets:
 | `make own-checks` | skew, insertion, per-macro clock report, hold buffers, SLVT share, scan shift and four-state reset simulations on the final layout; a miss passes only while its key is in `signoff/pending` |
 | `make scan-sim`, `four-state-sim` | the scan shift and four-state reset simulations alone |
 | `make model` | reference-model self-test and throughput figures |
+| `make lanes5-workload` | the bench's workload on a 5-lane copy of the top at seeds 1 to 8; it fails, since a 5-lane build misses 11,250 probes per 1,000 cycles |
 
 The sign-off command is the only sign-off; the project's own scripts measure
 only what it does not (skew, insertion, the per-macro clock report, hold
