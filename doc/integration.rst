@@ -250,7 +250,8 @@ Both clocks must run during a reset.
      - what it clears
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles, and 40 ns
-     - every core-side register, and aborts the pass in progress
+     - every core-side register but the staged low half of a bitmap write,
+       and aborts the pass in progress
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - the control port's ``cfg_clk`` side

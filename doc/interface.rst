@@ -182,9 +182,11 @@ A pass runs in four phases.
 3. Check. The block scans the visited bitmap and sends one list request for
    each vertex whose visited bit is 0. Each list is decoded and its neighbors
    are probed against the frontier.
-4. Drain. When the scan has ended, every list request has had its list,
-   every lane is empty and every result has left on the result port,
-   ``STATUS.done`` is set and the block is idle again.
+4. Drain. This phase begins when the scan has queued its last list
+   request, so up to two requests, one on the request port and one behind
+   it, may not have been sent yet. When every list request has been sent and
+   has had its list, every lane is empty and every result has left on the
+   result port, ``STATUS.done`` is set and the block is idle again.
 
 A start is refused, and ``ERROR.start_refused`` is set, when the block is not
 idle or ``BITMAP_VALID`` is 0.
@@ -261,6 +263,10 @@ list arrive in order. Lists for different lanes may interleave beat by beat.
 Lists for one lane arrive one after another, never interleaved, in any order of
 slot.
 
+A request is open from its transfer on the request port until its
+``list_last`` beat. The router sends no beat for a request that it has not
+accepted.
+
 .. list-table::
    :header-rows: 1
 
@@ -306,13 +312,14 @@ last beat, whichever comes first.
        ``list_last`` are dropped
    * - list beat whose pass, lane and slot match no open request
      - ``ERROR.list_tag`` set, the beat is dropped
-   * - list beat of another pass number
+   * - list beat of another pass number, whatever ``list_tag[9:5]`` holds
      - dropped without an error
-   * - list beat with ``list_tag[9:5]`` not zero
+   * - list beat of the current pass with ``list_tag[9:5]`` not zero
      - ``ERROR.list_tag`` set, the beat is dropped
    * - list beat while idle after a pass, with that pass's number
      - ``ERROR.list_tag`` set, the beat is dropped
-   * - list beat after a core reset and before the first start
+   * - list beat after a core reset and before the first start, whatever
+       ``list_tag[9:5]`` holds
      - dropped without an error
 
 Once a vertex is reported, the rest of its list is dropped unchecked. An error
@@ -320,6 +327,12 @@ found before that ends the vertex unreported, and its probes in flight are
 dropped. When a malformed list also holds a frontier neighbor ahead of the
 fault, the vertex may be reported or end unreported, and the error bit may or
 may not be set.
+
+A list fault sets its ``ERROR`` bit before ``STATUS.done`` of its pass. A beat
+that sets ``ERROR.list_tag`` does so at the second ``core_clk`` edge after its
+transfer. When ``list_ready`` is 0 in the cycle after the transfer, the beat
+waits behind a beat for a lane whose buffer is full, and the bit is set at the
+second edge after ``list_ready`` returns to 1.
 
 Results
 ~~~~~~~
@@ -345,8 +358,11 @@ master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
 stable. The block raises ``csr_ack`` when the access is done, with read data on
 ``csr_rdata``. The master then drops ``csr_req`` and the block drops
 ``csr_ack``. The master holds its signals stable while ``csr_req`` is 1, and
-raises ``csr_req`` again only after ``csr_ack`` is 0. An access takes about 6
-to 10 ``cfg_clk`` cycles, since the registers are in the core clock domain.
+raises ``csr_req`` again only after ``csr_ack`` is 0. Since the registers are
+in the core clock domain, ``csr_ack`` rises at the fifth or sixth ``cfg_clk``
+edge after ``csr_req`` rises, and at the first or second for ``BRIDGE`` and for
+an access that starts while the core is in reset. An access ended by a core
+reset in flight is also acknowledged within six edges.
 ``csr_rdata`` is 0 when ``csr_ack`` is 0 and after a write, and holds its
 value while ``csr_ack`` is 1.
 
@@ -421,7 +437,7 @@ writing 1. Reserved bits read as 0.
    * - 0x30
      - ``FOUND_COUNT``
      - RO
-     - vertices reported since the last start
+     - results accepted on the result port since the last start
    * - 0x34
      - ``REQUEST_COUNT``
      - RO
@@ -433,13 +449,14 @@ writing 1. Reserved bits read as 0.
        ``core_reset`` (RO, the core is in reset). Served on the ``cfg_clk``
        side, so it answers while the core is in reset
 
-The counters are 32 bits and wrap. A start clears them and ``ERROR`` keeps its
-bits. A core reset clears them, the pass number and ``CYCLE_COUNT`` included,
-and ``STATUS.bitmap_valid`` stays 1 from one completed pass to the next. The
-counters may lag the events that they count by up to two cycles, and
-``CYCLE_SNAPSHOT`` is copied in the cycle in which the ``PROBE_COUNT`` read is
-carried out. A ``CONTROL`` write with both ``start`` and ``bitmap_valid`` set
-starts the pass.
+The counters are 32 bits and wrap. A start clears every counter except
+``CYCLE_SNAPSHOT``, which changes only at a ``PROBE_COUNT`` read and at a core
+reset, and ``ERROR`` keeps its bits. A core reset clears all of them, the pass
+number and ``CYCLE_COUNT`` included. ``STATUS.bitmap_valid`` stays 1 from one
+completed pass to the next. The counters may lag the events that they count
+by up to two cycles, and ``CYCLE_SNAPSHOT`` is copied in the cycle in which the
+``PROBE_COUNT`` read is carried out. A ``CONTROL`` write with both ``start``
+and ``bitmap_valid`` set starts the pass.
 
 Bitmap access
 ~~~~~~~~~~~~~
@@ -454,10 +471,13 @@ and ``BITMAP_HI`` while the block is idle.
   ``BITMAP_HI``.
 
 While the block is busy, accesses to ``BITMAP_LO`` and ``BITMAP_HI`` do not
-touch the bitmaps, reads return 0 and ``ERROR.bitmap_busy`` is set.
+touch the bitmaps, reads return 0 and ``ERROR.bitmap_busy`` is set. A refused
+access leaves the staged low half and the held high half as they were.
 ``BITMAP_INDEX`` can be written at any time. A read of ``BITMAP_HI`` returns the
 half held by the last read of ``BITMAP_LO``, even when ``BITMAP_INDEX`` has
 changed since. Reading back a word written before gives the written value.
+A core reset does not clear the staged low half and may change it, so a write
+of ``BITMAP_HI`` after a core reset must follow a write of ``BITMAP_LO``.
 
 Resets
 ------
@@ -475,8 +495,9 @@ reset. A reset must be held low for at least its minimum length.
      - what it clears
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles, and 40 ns
-     - every core-side register: the pass (aborted), lanes, queues,
-       counters, ``RANGE_BASE``, ``ERROR``, ``STATUS.bitmap_valid``
+     - every core-side register but the staged low half of a bitmap write:
+       the pass (aborted), lanes, queues, counters, ``RANGE_BASE``,
+       ``ERROR``, ``STATUS.bitmap_valid``
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - the control port's ``cfg_clk`` side and ``BRIDGE``
@@ -500,12 +521,20 @@ Core reset alone
   the next start. This covers vertices whose visited bit was set while their
   result was still in the result queue.
 * The next pass must use a new pass number. Frontier beats and list beats of
-  the aborted pass that arrive afterwards are dropped by pass number.
-* The ``cfg_clk`` side sees the core reset through its own synchronizer. An
-  access in flight, or one that starts while the core is in reset, is ended
-  with ``csr_ack`` and ``csr_rdata`` = 0, is not carried out, and sets
-  ``BRIDGE.aborted``. After the release the core side carries out no access
-  until it has seen ``csr_req`` low, so an access is never carried out twice.
+  the aborted pass that arrive afterwards are dropped by pass number. A number
+  may be used again once the router holds no beat of the pass that last used
+  it.
+* The ``cfg_clk`` side sees the core reset through its own synchronizer and
+  acts on it at a ``cfg_clk`` edge two to three cycles after ``core_rst_n``
+  falls. An access whose ``csr_ack`` has not risen before that edge, or one
+  that starts while the core is in reset, is aborted: it is ended with
+  ``csr_ack`` and ``csr_rdata`` = 0 and sets ``BRIDGE.aborted``. An aborted
+  access may have been carried out before the reset. The reset clears what it
+  wrote to the registers, but a bitmap write may have reached the SRAM and a
+  ``BITMAP_LO`` write the staged low half. An access whose ``csr_ack`` rose
+  before that edge completes normally. After an abort the block takes a new
+  access only once ``csr_req`` has fallen, so an access is never carried out
+  twice.
 * The ``cfg_clk`` side takes the core as in reset until its own synchronizer
   sees the release, two to three ``cfg_clk`` cycles after ``core_rst_n`` rises.
   An access in that window is aborted in the same way, and software retries
@@ -519,6 +548,8 @@ Control reset alone
 * An access in flight is abandoned. A write in flight may or may not have been
   carried out. The first access after the release starts only once the core
   side has ended the abandoned one.
+* The master drops ``csr_req`` before ``cfg_rst_n`` is released, since a
+  ``csr_req`` still at 1 after the release is taken as a new access.
 
 Concurrency
 -----------
@@ -569,6 +600,7 @@ check phase, and ``PEAK_PROBES`` reaches 16 on the peak case.
   probability 1/256). The router answers each list request after 20 cycles
   and keeps ``list_valid`` up while it has beats; ``req_ready`` and
   ``res_ready`` stay 1.
-* Peak: 4 lanes, and each lane's lists hold only neighbors in banks
-  ``4 x lane`` to ``4 x lane + 3`` (bank = ID bits 9:6), so that the 16
-  probe ports can address 16 different banks.
+* Peak: 4 lanes, each lane's lists hold only neighbors in banks
+  ``4 x lane`` to ``4 x lane + 3`` (bank = ID bits 9:6), and each group of
+  four neighbors holds one neighbor in each of the lane's four banks, so that
+  the 16 probe ports can address 16 different banks.
