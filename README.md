@@ -222,8 +222,9 @@ the 15 cores while a placement ran on the other 8, and on commit e25ce91,
 with the bench's new queue phase, in 22.2 minutes the same way beside the
 clock tree stage. On commit bcfe26d, with the bank rows on the south edge,
 it passed in 35.2 minutes on 7 cores beside a placement on the other 8, of
-which the mutants took 12.7 minutes; that is well over the aim, and CI's
-time with the machine idle has not been measured since fa15194.
+which the mutants took 12.7 minutes, and on commit c090997 in 29.6 minutes
+the same way. That is well over the aim, and CI's time with the machine idle
+has not been measured since fa15194.
 
 Other targets:
 
