@@ -116,8 +116,12 @@ puts "place: [llength $held_bank_cells] cells of [dict size $bank_cells] banks h
 # lies within the forward budget's 160 um. The placer's regions fail on this core (run r13b), so
 # the flops are held in place instead and freed again after global placement. At 50 x 22 um the
 # block held the flops at 0.74 of its area, and global routing overflowed around it (run r30b).
+# The held flops count as fixed, and the placer fills the rest of the block to its target density
+# with the unit's own logic. At 70 x 27 um that filled about 0.8 of its rows and held most of the
+# overflow (run r38), so the block reaches up into the north arm as far as the forward budget
+# allows.
 global_placement -density $place_density
-set crossbar_box {75.06 90.99 145.0 117.99}
+set crossbar_box {70.0 90.99 148.0 128.0}
 set crossbar_flops {}
 foreach inst [$block getInsts] {
     if {[crossbar_loop_cell [$inst getName]]} {
