@@ -688,3 +688,16 @@ flow that has not run yet.
        r34's 4,393.
      - runs r35 to r37 (``r35_floorplan.rst``); r37's placement reads
        -2.0 ps with an ideal clock, on a reset-bypass path only
+   * - DR62
+     - Run r38: 3,271 overflow, 2,961 of it in and below the crossbar
+       unit's block, nearly all horizontal and on the unit's own nets. The
+       held flops fill 0.45 of the 70 x 27 um block as fixed cells, and the
+       placer fills the rest to its target density, so the block's rows
+       reach about 0.8.
+     - medium
+     - The block grows to 78 x 37 um, 10 um into the north arm, so the
+       flops fill 0.30 of it. The reach to the farthest address pin grows
+       from 153.1 to 156.0 um, inside 160. Run r39 reads 2,300, and its
+       forward path and grant loop gain 45 and 113 ps with an ideal clock.
+     - runs r38 and r39 (``r38_crossbar_block.rst``); floorplan check in
+       CI

@@ -331,13 +331,15 @@ cycle from a registered enable, so ``list_data`` goes straight into flops and
 The crossbar unit sits in the middle of the band of rows between the bank
 rows and the north arm. The banks' address pins lie at the top of each bank,
 on the side of its read channel, between x = 18.9 and 185.8 um and at about y = 40
-and 84 um. Placement holds the unit's 2,229 loop flops in a block at x = 75
-to 145 um and y = 91 to 118 um during global placement, in the order that a
-placement by wirelength gives them, and frees them for legalization. From
-the block's centre, about (109, 104) um, the farthest pin is about 154 um
-away, inside the 160 um of the forward budget. The flops fill 0.38 of the
-block. A block of 50 x 22 um, at 0.74, overflowed global routing around it
-(DR57). Left free, the unit went to x = 125 to 250 um, east of every bank,
+and 84 um. Placement holds the unit's 2,229 loop flops in a block at x = 70
+to 148 um and y = 91 to 128 um during global placement, in the order that a
+placement by wirelength gives them, and frees them for legalization. The
+block reaches 10 um into the north arm. From the flops' centre, about (107,
+109) um, the farthest pin is 156 um away, inside the 160 um of the forward
+budget. The flops fill 0.30 of the block, and the placer fills the rest to
+its target density with the unit's logic. A block of 50 x 22 um, at 0.74,
+and one of 70 x 27 um, at 0.45, overflowed global routing around them (DR57,
+DR62). Left free, the unit went to x = 125 to 250 um, east of every bank,
 after the windows (run r30a). The floorplan check in CI holds the unit's
 flops to an extent of 80 um and a reach of 160 um. The unit's 624 registers
 towards the windows (port banks, return select and slot status) take no

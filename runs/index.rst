@@ -444,6 +444,28 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 139,748
      - not read
      - ``r35_floorplan.rst``
+   * - r38
+     - 1d41f29, c9cebc7 (8 threads, from an empty build folder)
+     - placement; clock tree stopped in its first balancing round (sinks at 265 to 412 ps on global routes)
+     - -2.0 (ideal clock, 30 ps); -62.0 with the 90 ps margin
+     - -0.002
+     - -12.0 (FF, before the tree)
+     - 3,271 (placement, two extra iterations); 4,432 by wirelength
+     - not routed
+     - 139,748
+     - 19,735
+     - ``r38_crossbar_block.rst``
+   * - r39
+     - 1d41f29, c27449a (8 threads; r39's place.tcl differs only in comments)
+     - placement
+     - -41.3 (ideal clock, 30 ps); -101.3 with the 90 ps margin
+     - -0.05
+     - -11.7 (FF, before the tree)
+     - 2,300 (placement, two extra iterations); 3,235 by wirelength
+     - not routed
+     - 139,748
+     - 19,629
+     - ``r38_crossbar_block.rst``
 
 Runs of the bench alone are recorded beside these: ``mutants.rst`` for the
 mutants, and ``lanes5_workload.rst`` for the workload on a 5-lane build.

@@ -97,7 +97,8 @@ and the four-state reset simulation pass on it. The bank rows stand on the
 south edge, with a band of rows between them and the north arm that opens
 the notch corner to the wires between the arms (DR60), and the control pins
 sit at the east end of the south edge. During global placement the flow
-holds the unit's loop cells in a block in that band, and each bank's read
+holds the unit's loop cells in a block of 78 x 37 um that reaches from that
+band into the north arm (DR62), and each bank's read
 logic beside its pins with the read channels' middles closed (DR61). It
 gives the unit's flops a clock tap of their own, repairs slew at global
 route on per-layer values from the kit's extraction, limits fanout to 16,
@@ -105,21 +106,24 @@ and builds single-cut M3 pads on the grid's rail stacks by macro pins. The
 bitmap regfiles sit at the east end of the notch's south edge (DR58).
 
 This RTL has not been routed, so every figure below is still release 1.0's
-RTL as run r29 measured it. Its latest placement (run r34,
-`runs/r32_mapping.rst`) puts the unit within 153 um of every bank address
-pin and reads -46.9 ps at SS with an ideal clock and 30 ps of uncertainty,
-TNS -0.28 ns on 46 endpoints, of which the core's own paths miss by at most
-14.9 ps (run r30b: -122.0 ps, TNS -108.9 ns). A global route of it
-overflows by 4,776 after two extra iterations, 574 of it at the notch
-corner. The floorplan of DR60 and DR61 has been judged only by global routes
-of global placements (`runs/r35_floorplan.rst`): run r37's timing-driven
-global placement overflows global routing by 3,159 after two extra
-iterations against r34's 4,393, with 30 at the notch corner against 702;
-what is left lies around the crossbar unit's block. Its placement reads
--2.0 ps at SS with an ideal clock and 30 ps of uncertainty, on one endpoint,
-a reset-bypass path that the functional mode does not have, so every path
-of the core meets at placement; no clock tree or route has run on it. Equivalence, crossings, scan, gate-level simulation and the
-layout checks have not run on the new RTL.
+RTL as run r29 measured it. Its placement on release 1.0's floorplan (run
+r34, `runs/r32_mapping.rst`) read -46.9 ps at SS with an ideal clock and 30
+ps of uncertainty, and a global route of it overflowed by 4,776 after two
+extra iterations, 574 of it at the notch corner. With the bank rows on the
+south edge, run r37's timing-driven global placement overflows by 3,159
+against r34's 4,393, with 30 at the notch corner against 702
+(`runs/r35_floorplan.rst`). Most of what was left lay in and below the
+crossbar unit's block, whose held flops left its rows about 0.8 full. With
+the larger block, run r39's placement overflows by 2,300 against 3,271 for
+the same flow with the old block (run r38, `runs/r38_crossbar_block.rst`).
+With an ideal clock and 30 ps of uncertainty r39 reads -41.3 ps at SS on two
+endpoints: a reset-bypass path to `list_ready` that the functional mode does
+not have, and one lane 0 decoder path at -8.8 ps. The unit's forward path
+and grant loop meet with 89.5 and 147.6 ps. On r38's placement the clock
+tree stage's first balancing round put the sinks at up to 412 ps on global
+routes, against the 350 ps insertion limit. No route has run on either.
+Equivalence, crossings, scan, gate-level simulation and the layout checks
+have not run on the new RTL.
 
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
 utilization gives: a die of 349.056 x 218.160 um (76,150.1 um2 bounding box,
