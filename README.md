@@ -226,8 +226,9 @@ the 15 cores while a placement ran on the other 8, and on commit e25ce91,
 with the bench's new queue phase, in 22.2 minutes the same way beside the
 clock tree stage. On commit bcfe26d, with the bank rows on the south edge,
 it passed in 35.2 minutes on 7 cores beside a placement on the other 8, of
-which the mutants took 12.7 minutes, and on commit c090997 in 29.6 minutes
-the same way. That is well over the aim, and CI's time with the machine idle
+which the mutants took 12.7 minutes, on commit c090997 in 29.6 minutes
+the same way, and on commit c27449a in 38.3 minutes beside the clock tree
+stage (mutants 14.2 minutes). That is well over the aim, and CI's time with the machine idle
 has not been measured since fa15194.
 
 Other targets:
