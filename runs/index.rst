@@ -457,7 +457,7 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - ``r38_crossbar_block.rst``
    * - r39
      - 1d41f29, c27449a (8 threads; r39's place.tcl differs only in comments)
-     - placement
+     - placement; clock tree reached its first balancing round (sinks at 261 to 447 ps on global routes) and did not finish
      - -41.3 (ideal clock, 30 ps); -101.3 with the 90 ps margin
      - -0.05
      - -11.7 (FF, before the tree)

@@ -120,8 +120,19 @@ between 265.2 and 412.0 ps::
 
     cts: balance round 0, sinks from 265.2 to 412.0 ps, leaf midpoints from 265.6 to 412.0, target 402.0
 
-Insertion is limited to 350 ps, so the tree still misses by about 60 ps on
-this floorplan, as on r34's (405 ps).
+The same stage on r39's placement reached its first balancing round with
+the sinks between 260.9 and 446.6 ps. Its latest branch runs from the banks'
+tap at (183.9, 97.4) um, by the notch corner, west along the bank rows to
+bank 10's read gate, and its first buffer stage alone takes 155 ps on a
+global route that lost its wide clock rule to congestion::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_banks
+    cts: balance round 0, sinks from 260.9 to 446.6 ps, leaf midpoints from 261.0 to 439.2, target 429.2
+    cts: branch to clkbuf_banks 155.1, clkbuf_banks_0 309.9, clkbuf_banks_0_1 394.0, g_bank\[10\].u_bank.u_read_gate.u_icg_clone2 438.3
+
+Insertion is limited to 350 ps, so the tree misses by 60 to 100 ps on this
+floorplan, as on r34's (405 ps). A tap for the bank rows nearer their middle,
+or repeaters on that branch, is the next change to try.
 
 Not run
 -------

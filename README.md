@@ -119,9 +119,10 @@ the same flow with the old block (run r38, `runs/r38_crossbar_block.rst`).
 With an ideal clock and 30 ps of uncertainty r39 reads -41.3 ps at SS on two
 endpoints: a reset-bypass path to `list_ready` that the functional mode does
 not have, and one lane 0 decoder path at -8.8 ps. The unit's forward path
-and grant loop meet with 89.5 and 147.6 ps. On r38's placement the clock
-tree stage's first balancing round put the sinks at up to 412 ps on global
-routes, against the 350 ps insertion limit. No route has run on either.
+and grant loop meet with 89.5 and 147.6 ps. The clock tree stage's first
+balancing round put the sinks at up to 412 ps on r38's placement and 446.6
+ps on r39's, on global routes, against the 350 ps insertion limit; the late
+branch runs from the bank rows' tap by the notch corner to their west end. No route has run on either.
 Equivalence, crossings, scan, gate-level simulation and the layout checks
 have not run on the new RTL.
 
