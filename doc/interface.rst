@@ -182,11 +182,12 @@ A pass runs in four phases.
 3. Check. The block scans the visited bitmap and sends one list request for
    each vertex whose visited bit is 0. Each list is decoded and its neighbors
    are probed against the frontier.
-4. Drain. This phase begins when the scan has queued its last list
-   request, so up to two requests, one on the request port and one behind
-   it, may not have been sent yet. When every list request has been sent and
-   has had its list, every lane is empty and every result has left on the
-   result port, ``STATUS.done`` is set and the block is idle again.
+4. Drain. This phase begins when the scan has read the last word of the
+   visited bitmap and queued its last list request, so up to two requests,
+   one on the request port and one behind it, may not have been sent yet.
+   When every list request has been sent and has had its list, every lane is
+   empty and every result has left on the result port, ``STATUS.done`` is set
+   and the block is idle again.
 
 A start is refused, and ``ERROR.start_refused`` is set, when the block is not
 idle or ``BITMAP_VALID`` is 0.
