@@ -214,23 +214,16 @@ the self-tests of the project's own scripts.
 
 The sign-off of the RTL, the flow with its early sign-off, and the self-tests
 run side by side, and a failure in any of them fails the run. CI stops the
-flow after global placement, which it runs by wirelength alone (about a
-minute), since none of its checks reads the timing weights that took 25 of
-the 31 minutes of the timing-driven placement. Since the crossbar unit the flow places by
-wirelength twice, once to order the unit's held flops. `.ci/run` on a clean
-clone of commit a872a6c, with an empty `HOME`, passed in 21.7 minutes while a
-placement on 6 threads shared the machine, over the 20 minutes that CI aims
-at; on commit fa15194, before the new `queues` run and the second placement,
-it passed in 13.2 minutes with the machine otherwise idle. On commit 8e4b4ab,
-whose synthesis maps modules one by one, it passed in 21.1 minutes on 7 of
-the 15 cores while a placement ran on the other 8, and on commit e25ce91,
-with the bench's new queue phase, in 22.2 minutes the same way beside the
-clock tree stage. On commit bcfe26d, with the bank rows on the south edge,
-it passed in 35.2 minutes on 7 cores beside a placement on the other 8, of
-which the mutants took 12.7 minutes, on commit c090997 in 29.6 minutes
-the same way, and on commit c27449a in 38.3 minutes beside the clock tree
-stage (mutants 14.2 minutes). That is well over the aim, and CI's time with the machine idle
-has not been measured since fa15194.
+flow after global placement, which it runs by wirelength alone, since none of
+its checks reads the timing weights. The flow places by wirelength twice,
+once to order the crossbar unit's held flops.
+
+`.ci/run` on a clean clone of commit f1cf61d, with an empty `HOME` and the
+machine otherwise idle, passed in 37.5 minutes, well over the 20 minutes that
+CI aims at. The flow sets that time. Its synthesis took 20 minutes while the
+RTL sign-off ran on 14 cores beside it (about 15 minutes, of which the
+mutants took 10.8), and the floorplan, power grid, scan, placement and early
+sign-off took the other 17.
 
 Other targets:
 
