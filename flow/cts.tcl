@@ -439,7 +439,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Every net is routed, so that the clock nets meet the congestion that they will meet later. Later
 # rounds reroute only the nets that a round changed. Balancing needs the clock routes' lengths, not
 # a legal route, so the congestion iterations are capped: on runs r30b and r31 this route ran for
-# 60 and 34 minutes and was stopped. The routing stage routes every net again in full.
+# 60 and 34 minutes and was stopped. For the same reason every round's incremental route accepts
+# the overflow that this route leaves. The routing stage routes every net again in full and stops
+# on any overflow.
 global_route -congestion_iterations 10 -allow_congestion
 
 # Output arrival of every cell on the way from the root to a leaf driver
@@ -572,7 +574,7 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
     if {$added + $removed > 0} {
         detailed_placement
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     if {$added + $removed == 0} {
         break
     }

@@ -22,8 +22,9 @@ remove_fillers
 
 # A swap reports to the global router, which must hold routes for it: without them the first swap
 # crashed in the router's callback (signal 11, run r08's database). A global route gives it routes.
-# Its new guides go unused, since nothing is routed again.
-global_route
+# Its new guides go unused, since nothing is routed again, so it accepts any overflow that it
+# leaves: the detailed routes are the ones that count, and sign-off checks them.
+global_route -allow_congestion
 
 # Swaps change no wire, so every net keeps its extracted parasitics
 estimate_parasitics -placement
