@@ -99,7 +99,7 @@ $(BUILD_DIR)/6_1_cts.odb: $(STAMPS)/cts.hash
 groute: $(BUILD_DIR)/6_2_groute.odb
 $(BUILD_DIR)/6_2_groute.odb: $(STAMPS)/groute.hash
 	$(OPENROAD) flow/groute.tcl > $(LOGS)/6_2_groute.log 2>&1 || (tail -20 $(LOGS)/6_2_groute.log; exit 1)
-	@grep -E "^worst slack|^tns|overflow" $(LOGS)/6_2_groute.log | tail -8
+	@grep -E "^worst slack|^tns|overflow|^Total +[0-9]" $(LOGS)/6_2_groute.log | tail -8
 
 droute: $(BUILD_DIR)/6_3_route.odb
 $(BUILD_DIR)/6_3_route.odb: $(STAMPS)/droute.hash

@@ -440,8 +440,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 # rounds reroute only the nets that a round changed. Balancing needs the clock routes' lengths, not
 # a legal route, so the congestion iterations are capped: on runs r30b and r31 this route ran for
 # 60 and 34 minutes and was stopped. For the same reason every round's incremental route accepts
-# the overflow that this route leaves. The routing stage routes every net again in full and stops
-# on any overflow.
+# the overflow that this route leaves. The routing stage routes every net again in full, with the
+# router's full congestion iterations.
 global_route -congestion_iterations 10 -allow_congestion
 
 # Output arrival of every cell on the way from the root to a leaf driver

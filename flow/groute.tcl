@@ -11,10 +11,14 @@ set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 
 # GLOBAL ROUTE
+# Every route of this stage runs the router's full 50 congestion iterations. Overflow that they
+# leave does not stop the stage: the router's final congestion report in the log gives it, the
+# congested cells go to the report file, and the detailed router and sign-off's routing check
+# judge the routes.
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
 # REPAIR
 # Slew and timing are repaired on the global-route parasitics, with the routes updated in place. A
@@ -41,7 +45,7 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
     global_route -start_incremental
     repair_design
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_design.rpt
 
     source flow/wire_rc.tcl
     estimate_parasitics -global_routing
@@ -51,7 +55,7 @@ if {![info exists ::env(SKIP_GROUTE_REPAIR)]} {
     repair_timing -setup -repair_tns 0 -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_timing.rpt
 }
 foreach net $trunk_nets {
     $net setDoNotTouch 0
