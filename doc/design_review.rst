@@ -701,3 +701,21 @@ flow that has not run yet.
        forward path and grant loop gain 45 and 113 ps with an ideal clock.
      - runs r38 and r39 (``r38_crossbar_block.rst``); floorplan check in
        CI
+   * - DR63
+     - A clean checkout of a38a2b5: ``make signoff`` stopped in the clock
+       tree stage with GRT-0232 (congestion too high), so no sign-off ran.
+       The stage's first global route runs 10 congestion iterations and
+       accepts the overflow that they leave, which is some on run r39's
+       placement; the first balancing round's incremental route did not
+       accept it. With the router's full 50 iterations the same placement
+       routes with no overflow.
+     - high
+     - The balancing rounds' incremental routes accept overflow, as the
+       stage's first route does, since balancing needs only the clock
+       routes' lengths. So does the ECO stage's route, whose guides go
+       unused. The routing stage runs the full iterations and goes on with
+       any overflow that they leave, which its log gives, and the detailed
+       router and sign-off's routing check judge the routes.
+     - run r40 from an empty build folder (``r40_whole_run.rst``): the tree
+       stage through its six balancing rounds, and the routing stage's
+       first route with no overflow after 17 extra iterations

@@ -466,6 +466,17 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 139,748
      - 19,629
      - ``r38_crossbar_block.rst``
+   * - r40
+     - 1d41f29, a149c00 (8 threads, from an empty build folder)
+     - global route with repair; placement repeats r39's figures
+     - -133.9 (global routes, propagated clock)
+     - -52.0
+     - -6.6
+     - 0 (global route, 17 extra iterations)
+     - not routed
+     - 139,748
+     - 20,964
+     - ``r40_whole_run.rst``
 
 Runs of the bench alone are recorded beside these: ``mutants.rst`` for the
 mutants, and ``lanes5_workload.rst`` for the workload on a 5-lane build.

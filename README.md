@@ -105,8 +105,23 @@ route on per-layer values from the kit's extraction, limits fanout to 16,
 and builds single-cut M3 pads on the grid's rail stacks by macro pins. The
 bitmap regfiles sit at the east end of the notch's south edge (DR58).
 
-This RTL has not been routed, so every figure below is still release 1.0's
-RTL as run r29 measured it. Its placement on release 1.0's floorplan (run
+Run r40 (`runs/r40_whole_run.rst`) builds the committed flow on this RTL
+from an empty build folder, on 8 threads. On a clean checkout of a38a2b5,
+`make signoff` stopped in the clock tree stage with GRT-0232: the stage's
+first global route accepts the overflow that its 10 congestion iterations
+leave, and the first balancing round's incremental route did not (DR63).
+The balancing rounds and the ECO stage's route now accept overflow, and the
+routing stage runs the router's full 50 iterations and goes on with any
+overflow that they leave, for the detailed router and sign-off's routing
+check to judge. On r40 the tree stage ran its six balancing rounds, and the
+routing stage's first route ended with no overflow. After the routing
+stage's repair, r40 reads -133.9 ps at SS on global routes (TNS -52.0 ns),
+hold -6.6 ps at FF after 5,397 hold buffers, and core_clk at its sinks from
+345.3 to 473.9 ps (skew 128.6 ps, insertion over the 350 ps limit). Its
+detailed route, ECO, sign-off and own checks are not on record yet.
+
+No route of this RTL has been through sign-off, so every figure below is
+still release 1.0's RTL as run r29 measured it. Its placement on release 1.0's floorplan (run
 r34, `runs/r32_mapping.rst`) read -46.9 ps at SS with an ideal clock and 30
 ps of uncertainty, and a global route of it overflowed by 4,776 after two
 extra iterations, 574 of it at the notch corner. With the bank rows on the
