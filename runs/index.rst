@@ -468,12 +468,12 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - ``r38_crossbar_block.rst``
    * - r40
      - 1d41f29, a149c00 (8 threads, from an empty build folder)
-     - global route with repair; placement repeats r39's figures
+     - global route with repair; the detailed route's first four passes; placement repeats r39's figures
      - -133.9 (global routes, propagated clock)
      - -52.0
      - -6.6
      - 0 (global route, 17 extra iterations)
-     - not routed
+     - 3,719 markers after the detailed route's fourth pass, not finished
      - 139,748
      - 20,964
      - ``r40_whole_run.rst``

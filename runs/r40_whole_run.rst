@@ -127,10 +127,19 @@ ps. Insertion and skew are over their limits of 350 and 80 ps
 
    Run r40 after the global route stage (cells and macros; no wires drawn).
 
+Detailed route
+--------------
+
+The detailed router (8 threads, up to 32 passes) started at 18:44. Its
+first four passes left 102,601, 34,387, 32,036 and 3,719 markers, the
+first pass taking about 35 minutes (r16's: 58,588 after the first pass, 2
+after 32, in 59 minutes). It was still running at 20:00, when this record
+was written, so the routed database is not on record.
+
 Not run
 -------
 
-The record ends at the global route stage. The detailed route, ECO, finish,
-GDS, sign-off and the own checks of r40 are not on record, and neither are
+The record ends in the detailed route. Its end, the ECO, finish, GDS,
+sign-off and the own checks of r40 are not on record, and neither are
 equivalence, crossings, scan and gate-level simulations of this RTL's
 netlist.

@@ -118,7 +118,9 @@ routing stage's first route ended with no overflow. After the routing
 stage's repair, r40 reads -133.9 ps at SS on global routes (TNS -52.0 ns),
 hold -6.6 ps at FF after 5,397 hold buffers, and core_clk at its sinks from
 345.3 to 473.9 ps (skew 128.6 ps, insertion over the 350 ps limit). Its
-detailed route, ECO, sign-off and own checks are not on record yet.
+detailed route's first four passes left 102,601, 34,387, 32,036 and 3,719
+markers; the end of that route, the ECO, sign-off and own checks are not on
+record yet.
 
 No route of this RTL has been through sign-off, so every figure below is
 still release 1.0's RTL as run r29 measured it. Its placement on release 1.0's floorplan (run
