@@ -130,7 +130,7 @@ ps. Insertion and skew are over their limits of 350 and 80 ps
 Detailed route
 --------------
 
-The detailed router (8 threads, up to 32 passes) started at 18:44. Its
+The detailed router (8 threads, up to 32 passes) started at 18:43. Its
 first four passes left 102,601, 34,387, 32,036 and 3,719 markers, the
 first pass taking about 35 minutes (r16's: 58,588 after the first pass, 2
 after 32, in 59 minutes). It was still running at 20:00, when this record
