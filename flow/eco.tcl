@@ -126,19 +126,46 @@ foreach name $swapped {
 # A hold miss that is left gets a slower flavour on one cell of its data path with at least 100 ps of
 # setup slack on every pin. On r16's layout the one miss, -1.4 ps on a scan path, runs from an LVT
 # flop with 358 ps of setup slack through an RVT hold buffer.
+# A swap and the next slack query rebuild the timing graph, and a path object that find_timing_paths
+# returned before them then aborts the timer when it is read. Every path is read into names first,
+# and the swaps work on the names alone.
 set slower [dict create SL L L R]
-set hold_swaps 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set candidates {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
             continue
         }
         set inst [[sta::sta_to_db_pin $pin] getInst]
-        set name [$inst getName]
+        if {[$inst isDoNotTouch] || ![regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend candidates [$inst getName]
+    }
+    lappend hold_paths [list $endpoint $candidates]
+}
+puts "eco: [llength $hold_paths] endpoints with a hold miss"
+set hold_swaps 0
+set hold_left 0
+foreach hold_path $hold_paths {
+    lassign $hold_path endpoint candidates
+    set endpoint_pins [get_pins -quiet $endpoint]
+    if {[llength $endpoint_pins] == 0} {
+        set endpoint_pins [get_ports -quiet $endpoint]
+    }
+    if {[llength $endpoint_pins] != 1} {
+        error "eco: cannot find the hold endpoint $endpoint"
+    }
+    foreach name $candidates {
+        if {[get_property $endpoint_pins slack_min] >= 0} {
+            break
+        }
+        set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
             continue
         }
         set worst_setup 1e30
@@ -156,11 +183,12 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
             lappend swapped $name
         }
         incr hold_swaps
-        if {[get_property $endpoint slack_min] >= 0} {
-            break
-        }
+    }
+    if {[get_property $endpoint_pins slack_min] < 0} {
+        incr hold_left
     }
 }
+puts "eco: $hold_left endpoints still miss hold after the swaps"
 puts "eco: $hold_swaps cells swapped to a slower flavour for hold"
 puts "eco: [expr {[llength $swapped] - $reverted}] cells swapped to another threshold voltage\
     ($reverted taken back for hold), no net rerouted"
