@@ -719,3 +719,15 @@ flow that has not run yet.
      - run r40 from an empty build folder (``r40_whole_run.rst``): the tree
        stage through its six balancing rounds, and the routing stage's
        first route with no overflow after 17 extra iterations
+   * - DR64
+     - Run r40's routed database: the ECO stage aborted with signal 6 in
+       the timer's path properties during its hold swaps, so no final
+       layout or sign-off followed. The hold loop read the path objects of
+       one path search one at a time, with swaps and slack queries in
+       between, and a path object read after them is no longer valid.
+     - high
+     - The stage reads every failing hold path into endpoint and cell
+       names before its first swap, and the swaps and slack queries work
+       on the names alone. The search takes up to 1,000 paths a group.
+     - run r40's ECO stage and both of its ``make signoff`` runs
+       (``r40_whole_run.rst``)

@@ -467,15 +467,15 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - 19,629
      - ``r38_crossbar_block.rst``
    * - r40
-     - 1d41f29, a149c00 (8 threads, from an empty build folder)
-     - global route with repair; the detailed route's first four passes; placement repeats r39's figures
-     - -133.9 (global routes, propagated clock)
-     - -52.0
-     - -6.6
+     - 1d41f29, a149c00 to the detailed route, c220d02 from the ECO stage (8 threads, from an empty build folder)
+     - sign-off (SIGNOFF FAIL: clock slew at TT; slack, electrical and routing open)
+     - -149.4
+     - -36.6
+     - -4.5
      - 0 (global route, 17 extra iterations)
-     - 3,719 markers after the detailed route's fourth pass, not finished
+     - 1 router marker (M2 spacing); DRC passes
      - 139,748
-     - 20,964
+     - 20,737
      - ``r40_whole_run.rst``
 
 Runs of the bench alone are recorded beside these: ``mutants.rst`` for the

@@ -130,16 +130,174 @@ ps. Insertion and skew are over their limits of 350 and 80 ps
 Detailed route
 --------------
 
-The detailed router (8 threads, up to 32 passes) started at 18:43. Its
-first four passes left 102,601, 34,387, 32,036 and 3,719 markers, the
-first pass taking about 35 minutes (r16's: 58,588 after the first pass, 2
-after 32, in 59 minutes). It was still running at 20:00, when this record
-was written, so the routed database is not on record.
+The detailed router (8 threads, up to 32 passes) ran for 1 h 51 min at a
+peak of 33.9 GB. Its first four passes left 102,601, 34,387, 32,036 and
+3,719 markers, the tenth 212 and the twentieth 55, and the last pass 2,
+both the same M2 spacing marker between ``net26765`` and the notch's
+obstruction by the notch's west edge::
+
+    [INFO DRT-0199]   Number of violations = 2. Total wire length = 1562327 um. Total number of vias = 2206387.
+    violation type: Metal Spacing
+        bbox = (209.0750, 148.6800) - (209.0880, 148.6980) on Layer M2
+
+ECO stage
+---------
+
+The ECO stage reads the routed layout's own extraction and changes only
+threshold-voltage flavours, so no net is routed again. Its first run on r40
+aborted in the hold swaps::
+
+    Assertion '__n < this->size()' failed.
+    Signal 6 received
+     7# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >)
+
+The hold loop read its list of path objects from ``find_timing_paths`` one
+by one, and swapped cells and queried slack in between. A probe on the same
+database (4 threads) read all 12 failing hold paths before any swap, found
+every endpoint again by its name, and aborted on the first path object read
+after one swap and one slack query. The stage now reads every path into
+endpoint and cell names before the first swap (commit c220d02), and its
+second run ended:
+
+.. list-table:: ECO stage on r40 (ps; TNS in ns)
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - TNS
+     - hold at FF
+     - notes
+   * - routed, extracted
+     - -149.3
+     - -73.9
+     - -8.5
+     - 1,585 endpoints miss setup, 12 miss hold
+   * - setup swaps
+     - -149.4
+     - -36.5
+     -
+     - 2,266 cells to a faster flavour, 622 endpoints miss
+   * - slew swaps
+     -
+     -
+     -
+     - 6 pins over the limit; none of their drivers has a faster flavour
+   * - hold swaps
+     - -149.4
+     - -36.5
+     - -4.5
+     - 3 setup swaps taken back, 7 cells to a slower flavour; 5 endpoints
+       still miss
+
+The finish stage's report on the final layout reads the same: setup
+-149.4 ps (TNS -36.5 ns), hold -4.5 ps (TNS -7.8 ps), design area 38,892
+um2. The routed setup is 15.4 ps worse than the routing stage's estimate on
+global routes (-133.9 ps), on the same worst path.
+
+.. figure:: r40_final.png
+
+   Run r40's final layout (cells, macros and signal wires; no supply straps).
+
+Sign-off
+--------
+
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=8`` then ran on the final layout
+(``signoff run --record``, 2 h 0 min, and the own checks). It ended::
+
+    FAIL  clocks       14 of 16 items passed, 6361 s
+            fail slew/func/TT: 76.261 ps (at most 60), g_lane[2].u_lane.u_buffer.used[3]$_SDFF_PP0_/CLK; 4 of 15988 pins over
+    SIGNOFF FAIL bfs_checker (not signed off): 24 passed; failed: clocks; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: r40's sign-off (figures at SS unless named)
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - slack
+     - open
+     - setup -149.4 ps (func), 634 of 35,312 endpoints, TNS -36.6 ns;
+       +103.4 ps at TT, +199.7 ps at FF; shift +827.6 ps; hold -4.5 ps at
+       FF (5 endpoints), -4.9 ps at TT and -0.4 ps at SS (1 endpoint), in
+       both modes; the worst on the scan path into lane 0's
+       ``push_match_last[2][3]``, and of the five at FF four end on scan
+       inputs in lanes 0 and 1 and one on a data input in lane 0's window
+   * - electrical
+     - open
+     - slew: 2 pins over at SS (351.8 ps), 0 at TT, 4 at FF (321.6 ps);
+       capacitance passes
+   * - routing
+     - open
+     - 1 M2 spacing marker (net26765 and the notch's obstruction at
+       209.082, 148.689 um); 1,562,327 um of wire, 2,206,387 vias; 0 opens,
+       0 shorts
+   * - clocks
+     - fail
+     - clock slew at TT 76.3 ps on 4 of 15,988 pins (limit 60); port
+       registers within 20.8 ps of their mean at SS (limit 50)
+   * - ir
+     - pass
+     - 1.59% on VDD (11.2 mV), 1.79% on VSS (12.5 mV)
+   * - power
+     - pass
+     - 161.6 mW at TT on the workload run (macros 123.5 mW), an estimate
+   * - drc, lvs
+     - pass
+     - no class beyond a stock block's (154 of 770 windows); 0 of 165,217
+       nets open
+   * - bench, coverage, mutants
+     - pass
+     - 16 of 16 items, 9,853 probes per 1,000 cycles, peak 16; 100% of
+       lines, 99.4% of branches; 28 of 30 and 18 of 20 mutants
+   * - size, placement, grid, macros, equiv, rtl, gatesim, crossings,
+       structure, sdc, constrained, exceptions, parasitics, corners, goals
+     - pass
+     - 139,726 cells synthesized; 20,736.6 um2 of standard cells
+
+Each leaf of the clock slew miss drives a few sinks beside it and one or
+two 24 to 37 um away, and the slew builds up on that wire. A probe at TT on
+the final layout read::
+
+    clkleaf_47 (BUFx12f) at (84, 69) um, output slew 9.6 ps, 16.5 fF of wire:
+      used[6] at (83, 69), full at (83, 70), used[3] at (120, 68) at 76.3 ps
+    clkleaf_34 (BUFx12f) at (84, 36) um, 15.7 fF of wire:
+      slot_flag[31][0] at (120, 28) at 75.8 ps, slot_flag[56][1] at (120, 33) at 76.1 ps
+    clkleaf_51 (BUFx12f) at (120, 91) um, output slew 18.4 ps:
+      return_id[35] at (99, 102) at 60.0 ps
+
+The own checks then read, on the extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - skew (limit 80 ps)
+     - 141.4 ps, sinks 326.7 to 468.1 ps
+     - 83.4 ps
+   * - insertion from the port (limit 350 ps)
+     - 423.0 ps
+     - 265.8 ps
+   * - per-macro clock report
+     - lane 2's segment buffer 93.5 ps after the earliest flop that
+       launches its inputs (limit 80); 23 pins pass
+     - 24 pins pass
+   * - hold buffers, SLVT share, utilization
+     - 1.90% of cell area, 17.29% of cells, 64.6% of the L core
+     -
+   * - scan shift, four-state reset (RTL and netlist)
+     - pass
+     -
+
+``make signoff`` exited 2 on the failed clock check and the macro clock
+report, which no pending row named yet. Both are now listed in
+``signoff/pending`` (``bfs_checker:clocks``, ``macro_clock_report``), with
+the other misses' rows brought to r40's figures. None of the misses was
+worked on.
 
 Not run
 -------
 
-The record ends in the detailed route. Its end, the ECO, finish, GDS,
-sign-off and the own checks of r40 are not on record, and neither are
-equivalence, crossings, scan and gate-level simulations of this RTL's
-netlist.
+Runs of this layout's netlist in the hand-off views (``make handoff``) were
+not made.
