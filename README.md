@@ -142,8 +142,10 @@ its figure and cause:
   um from its leaf buffer.
 - `clock_skew`, `clock_insertion`, `macro_clock_report`: 141.4 ps of skew and
   423.0 ps of insertion at SS, and lane 2's segment buffer 93.5 ps from its
-  flops. The latest branch runs from the bank rows' tap by the notch corner
-  to bank 10, and the tree's balancing raises the other branches towards it.
+  flops. In the tree stage the latest branch ran from the bank rows' tap by
+  the notch corner to bank 10, and balancing raised the other branches
+  towards it. On the final layout the latest sink is in lane 0's segment
+  buffer, at 468.1 ps.
 - `lanes5_workload`: a 5-lane build misses its sustained probe rate.
 
 None of these has been worked on since r40 reached sign-off. r29, on release
