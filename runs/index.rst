@@ -468,7 +468,7 @@ estimate. Cells count everything in the synthesized netlist, macros included.
      - ``r38_crossbar_block.rst``
    * - r40
      - 1d41f29, a149c00 to the detailed route, c220d02 from the ECO stage (8 threads, from an empty build folder)
-     - sign-off (SIGNOFF FAIL: clock slew at TT; slack, electrical and routing open)
+     - sign-off (SIGNOFF OPEN on the second run, with slack, electrical, routing and clock slew open; the first run failed on the clock slew, not yet listed)
      - -149.4
      - -36.6
      - -4.5

@@ -109,9 +109,11 @@ stage runs the router's full 50 iterations and goes on with any overflow
 that they leave, for the detailed router and sign-off's routing check to
 judge (DR63). r40's first global route ended with no overflow. The ECO
 stage reads every failing hold path into names before it swaps a cell
-(DR64). r40's sign-off ended SIGNOFF FAIL, since the clock slew at TT was
-not yet listed, and `make signoff` exited 2 on that and on the per-macro
-clock report. Both misses now stand in `signoff/pending`.
+(DR64). r40's first sign-off ended SIGNOFF FAIL, since the clock slew at
+TT was not yet listed, and `make signoff` exited 2 on that and on the
+per-macro clock report. With both misses in `signoff/pending`, a second
+`make signoff` on the same layout (commit fe14ae5) gave SIGNOFF OPEN with the
+same figures, the own checks passed with every miss pending, and it exited 0.
 
 The RTL was frozen at commit b1bfaee, with the outline that 52% starting
 utilization gives: a die of 349.056 x 218.160 um (76,150.1 um2 bounding box,
